@@ -1,0 +1,170 @@
+==========================
+Brookite-TSI design review
+==========================
+
+The plan was reviewed before design work, by reviewers who had only the requirements and the plan, and
+a second time once the unit interfaces were fixed. Each finding below was shown with a
+concrete failing case. Testbench runs are named by their ``+test=`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - With the engine one slot ahead, the last FIFO write lands 41 to 46 CLK cycles after the strobe,
+       but the write pointer needs about 12 more to cross into C16I. Every output slot underruns when
+       32 reads fall in one bank (broadcast). Depth does not help.
+     - blocks function
+     - The strobe drives the writer first, then the engine for output slot ``s + 1``, about 1.9 slots
+       ahead. The pointer now arrives about 0.6 slot before the load.
+     - workload (all outputs broadcast from one bank, ``bytes_per_frame`` = 8192); FIFO empty-at-load
+       assertion
+   * - DR-02
+     - The writer, waiting for the engine, started at cycle 45 or later and wrote its eight words after
+       the next capture of the slot register.
+     - blocks function
+     - Same change as DR-01: the writer goes first and is done by about ``s + 2.1``.
+     - rx_writer assertion (word equals captured lanes); workload compared with the reference model
+   * - DR-03
+     - Minimum delay at the frame wrap: output slot 0 reading input slot 255 with ``b = 7`` sent the
+       previous frame's byte only 2.125 slots after it arrived.
+     - blocks function (narrow)
+     - Three-case rule, with frame ``F - 2`` (still in the current page) for ``j = 0``, ``s = 255``,
+       ``b > 0``. Also in the reference model.
+     - delay_edges; reference model tests
+   * - DR-04
+     - Per-frame state taken at FPO while the engine prepares output slot 0 one slot earlier: slot 0 used
+       the old data page and a swap split an output frame between pages.
+     - blocks function
+     - The engine frame boundary is the strobe of input slot 255. Swap and CLK-side enables apply there,
+       C16I-side changes at edge 23.
+     - swap_pending (distinct pattern in slot 0 after a swap); delay_edges (constant delay, output slot
+       0 from input slot 255); port-sharing assertion
+   * - DR-05
+     - SPI toggle cleared by ``cs_n`` made a phantom command after every odd transfer, a short ``cs_n``
+       lag cleared the held word before the CLK side took it, and ``rst_n`` mid-transfer replayed the
+       last command.
+     - blocks function
+     - ``cs_n`` clears only the bit counter and shift register. The toggle has its own reset, the CLK
+       side loads its copy in reset, and ``cs_n`` lag and high time are at least 4 CLK cycles.
+     - spi_timing (single-command transfers back to back, minimum ``cs_n`` lag); resets (``rst_n``
+       mid-transfer and mid-command)
+   * - DR-06
+     - Disabling a stream group or the last stream closed the gate with the OE flop set, so the pad kept
+       driving other devices' slots.
+     - blocks function
+     - OE is cleared on the applying edge and the gate closes one C16I period later.
+     - idle (streams with OE entries disabled, high impedance in every later slot, root gate closing)
+   * - DR-07
+     - BIST started 2 us after "all streams off" ran while the writer, engine or fill still used the
+       macros, and March data read as entries drove the bus.
+     - blocks function
+     - Start accepted only with enables applied as zero, C16I side idle and no activity, with a quiet
+       cycle each side of ``BIST_EN``; otherwise refused with a status bit. Pages reloaded after BIST.
+     - bist (start soon after disabling is refused, outputs stay in high impedance, then a clean run)
+   * - DR-08
+     - ``ode`` bounded to the stream ports: the 49 ns output delay is subtracted, about -46 ns on every
+       stream pin in func and bist.
+     - blocks sign-off
+     - The bound ends at the pad enable pins; the pad's enable delay is stated in the specification.
+     - signoff checks (sdc, constrained, slack in func and bist); ode_async
+   * - DR-09
+     - A binary-to-Gray pointer modulo 12 (depth 6) flips three bits at the wrap, and the synchronizer
+       can decode a wrong count.
+     - degrades function at some depths
+     - Johnson pointer of ``2 * FIFO_DEPTH`` states, one bit per step at every depth from 2 to 8.
+     - FIFO pointer unit test at every depth from 2 to 8
+   * - DR-10
+     - Quarter load spread one stream per group keeps every group gate, word write and connection read
+       running, about 45 to 50% of full load against 40%.
+     - fails a target
+     - Per-stream gates under the group gates for stream flops and FIFO storage. Quarter load measured
+       spread and grouped.
+     - quarter_spread, quarter_grouped, idle; own power script on the final netlist
+   * - DR-11
+     - The locked cell ceiling of 62,000 allows 93,000 cells in synthesis.
+     - minor
+     - None. The ceiling is twice the estimate because synthesis settings alone move the count by half.
+       The estimate is held by our own count and by ``FIFO_DEPTH``.
+     - own record of the first synthesis count against 31,000
+   * - DR-12
+     - Output clock-to-out margin overstated: with 1.5 ns uncertainty, 5% derate and 3.5 ns insertion
+       from the pin, about 1 ns is left, not 2.5 ns. Both tristate pads list ``max_capacitance`` below
+       10 pF.
+     - degrades margin
+     - Budget restated. Output flops beside their pads, the 16 mA pad, pad pins listed as macro pins
+       with the reason.
+     - signoff checks (output budgets, electrical at the slow corner); own C16I insertion and skew
+       script
+   * - DR-13
+     - SRAM input hold of 0.85 to 1.4 ns against 0.3 ns clock to Q needs about 800 delay cells, and the
+       stream inputs' 2 ns hold is 1.4 ns short of the insertion.
+     - degrades margin
+     - Channel width and cell count allow for the delay cells.
+     - signoff checks (hold slack at slow and fast); own record of congestion in the macro channels at
+       the first routed run
+   * - DR-14
+     - ``FIFO_DEPTH`` moves the count by only about 3,500 cells, and the unit estimates span 15,000 to
+       25,000.
+     - minor
+     - Depth set at the first synthesis. If the count is still off, the planned size is corrected with
+       figures and the core sized from synthesis, with no logic added or cut.
+     - own record of the first synthesis count and depth setting
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R2-1
+     - Enables applied on each side from separate copies: a stream enabled on C16I before the engine
+       wrote for it loads a stale FIFO entry left from an earlier enable (or one meant for another
+       frame) into output slot 0.
+     - blocks function
+     - Enables latched once at the engine frame boundary; that copy goes to C16I and applies at the next
+       edge 23, the load of output slot 0 of the same output frame.
+     - quarter_grouped (streams enabled and disabled under traffic); reference model test of the
+       enable frame
+   * - R2-2
+     - A ``set_max_delay`` ending at the pad enable pins makes them path endpoints, so the path from the
+       OE flop through the pad to the stream port drops out of the 12 ns output check.
+     - blocks sign-off
+     - The ``ode`` bound uses ``-probe``, which leaves the enable pins as points on the path, so the
+       flop-to-port enable path stays timed against 12 ns.
+     - signoff checks (output budgets in func and bist); ode_async
+   * - R2-3
+     - BIST started with enables requested but not yet applied: the next boundary applies them during the
+       run. Enable changes, connection writes or swaps during BIST collide with March accesses.
+     - blocks function
+     - BIST start refused while any requested enable is set. Enable writes, connection writes, fills and
+       swaps refused while BIST runs.
+     - bist; reference model tests
+   * - R2-4
+     - A swap applied while a fill or connection write is still running leaves the new active page half
+       written, and the write lands in the macro pair the engine now reads.
+     - blocks function
+     - A swap applies only at a multiframe boundary with no fill or accepted connection write
+       unfinished; otherwise it stays pending. Shadow writes are refused while it is pending.
+     - swap_pending; reference model tests
+   * - R2-5
+     - Output slot timing given only as a position in slots: the testbench and the RTL could differ by
+       one C16I period.
+     - blocks verification
+     - Bit 0 of output slot ``j`` is launched at edge ``8j + 23`` and sampled at ``8j + 24``, counted from
+       the edge that samples FPI. FPO is launched at edge 23.
+     - delay_edges (bit-exact edges); reference model tests

@@ -1,0 +1,658 @@
+=============================
+Brookite-TSI specification
+=============================
+
+Brookite-TSI is a nonblocking time-slot interchanger for 8,192 DS0 channels. It receives 32 serial
+streams of 256 byte slots per 125 us frame at 16.384 Mb/s, stores every byte of a frame in a two-page
+data memory, and builds 32 output streams by reading, for each output slot, a 16-bit connection entry and
+then the byte that the entry names. A line card uses it as a grooming switch between framer-mappers and
+T1/E1 framers, for single DS0s, Nx64 bundles and byte-synchronous VT1.5s.
+
+The chip is built flat on IHP SG13G2 with a 94-pad ring, eight SRAM macros and about 31,000 standard
+cells. The core runs at 100 MHz (``clk``). What the ports and registers do is given exactly in the
+Brookite-TSI interface document. This document covers the structure, the frame schedule, clocks, resets,
+test, floorplan and the budgets behind them.
+
+We build one level, ``brookite`` (pad ring and core instance), around the core ``brookite_core``.
+Modes are ``func``, ``shift`` (scan shift at 20 MHz on every clock pin) and ``bist`` (memory BIST at
+100 MHz). Corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+Data flow
+=========
+
+On the receive side each stream is shifted in on C16I, one byte register per stream. Once per slot the
+bytes of all 32 streams are copied into one 256-bit slot register, and a strobe crosses into ``clk``.
+On that strobe the receive writer writes the slot as eight 32-bit words (four streams each) into the
+data memory. The transmit engine then prepares the output slot that follows: it reads the connection
+entries of that slot, picks the page that holds the right frame's byte, reads the bytes and writes one
+9-bit entry (byte and output enable) into the FIFO of each enabled output stream. On C16I each output
+stream's serializer loads its FIFO entry and shifts it out with a per-channel tristate.
+
+The engine has no stalls and is paced only by the strobe. Every strobe does the same work whatever the
+connections, so the full load of one frame is fixed:
+
+* 2,048 word writes (256 slots, 8 groups)
+* 2,048 connection reads
+* 8,192 byte reads (32 per slot, one per cycle)
+
+Pins
+====
+
+Every signal has its own pad. Each side also carries one core supply pair (``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``) and one I/O pair (``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``), near the
+middle of the side.
+
+=======  ==============================================================  =========================
+Side     Signals                                                         Pads with supplies
+=======  ==============================================================  =========================
+West     ``sti[19:0]``                                                   20 + 4 = 24
+North    ``sti[31:20]``, ``c16i``, ``fpi``, ``mfi``, ``clk``, ``rst_n``  17 + 4 = 21
+East     ``sto[19:0]``                                                   20 + 4 = 24
+South    ``sto[31:20]``, ``c16o``, ``fpo``, ``sclk``, ``cs_n``,          21 + 4 = 25
+         ``mosi``, ``miso``, ``test_mode``, ``scan_en``, ``ode``
+=======  ==============================================================  =========================
+
+That is 78 signal pads and 16 supply pads. Inputs use ``sg13g2_IOPadIn``. The stream outputs,
+``c16o``, ``fpo`` and ``miso`` use ``sg13g2_IOPadTriOut16mA`` (see Output budget for the choice).
+
+Frame schedule
+==============
+
+All positions are counted in C16I rising edges from the edge that samples FPI high (edge 0). A slot is
+8 C16I periods (488.3 ns, 48.8 CLK cycles) and a frame is 2,048 periods (125 us, 12,500 CLK cycles).
+Positions in slots are edges divided by 8. One CLK cycle is 0.164 C16I periods, or 0.020 slot.
+
+Edges at the pins
+-----------------
+
+* Bit ``k`` (``k = 0`` is the MSB) of input slot ``s`` of stream ``i`` is sampled at edge
+  ``8s + k + b(i)``, where ``b(i)`` is the stream's bit delay (0 to 7). The byte is complete at edge
+  ``8s + 7 + b(i)``, so for ``s = 255`` and ``b > 0`` its last bits fall in the next frame's edges 0
+  to 6.
+* MFI is sampled at edge 0 together with FPI and marks the first frame of a multiframe.
+* Bit ``k`` of output slot ``j`` is launched at edge ``8j + k + 23`` and sampled by a receiver at edge
+  ``8j + k + 24``. An output slot with its OE bit set drives the pad from edge ``8j + 23`` to edge
+  ``8j + 31``.
+* FPO is launched high at edge 23 and low at edge 24, so a receiver samples it high at edge 24, the
+  edge that samples bit 0 of output slot 0.
+
+The output frame therefore starts exactly 3 slots (24 periods) after the input frame. Without FPI the
+edge count runs free with a period of 2,048, and every FPI sets it to 0.
+
+Slot edges and the strobe
+-------------------------
+
+The slot edges are the edges ``8n + 7``. The slot edge ``8s + 15`` (position ``s + 1.875``) does two
+things at once:
+
+* it captures input slot ``s`` of every stream into the slot register (for ``s = 255`` this is edge 7
+  of the next frame)
+* it loads output slot ``s - 1`` (mod 256) into the serializers, since output slot ``j`` is loaded at
+  edge ``8j + 23 = 8(j + 2) + 7``
+
+At the same edge the frame timer toggles ``slot_toggle`` and holds the slot number, the parity of the
+slot's input frame and the multiframe flag beside it. The receive writer synchronizes the toggle (two
+flops and an edge detector) and raises the strobe 2 to 3 CLK cycles after the edge. Because of this
+quantization, strobes are 47 to 50 CLK cycles apart.
+
+Work on one strobe
+------------------
+
+On the strobe for input slot ``s`` the writer goes first and the engine second. The table gives the
+latest position of each step, with the engine's output slot ``j = s + 1``.
+
+========================================================  ===============  =====================
+Step                                                      CLK cycles       Latest position
+                                                          after strobe     (slots, from input
+                                                                           frame start)
+========================================================  ===============  =====================
+Slot edge captures input slot ``s``                       (edge)           ``s + 1.875``
+Strobe                                                    0                ``s + 1.94``
+Writer sends up to 8 word writes, ``write_done``          9                ``s + 2.12``
+Engine makes its last FIFO write, ``slot_done``           46               ``j + 1.88``
+Write pointer seen on C16I (two C16I flops)               47 + 3 T         ``j + 2.28``
+Serializer loads output slot ``j``                        (edge)           ``j + 2.875``
+Output slot ``j`` on the pins (first receiver sample)     (edge)           ``j + 3``
+========================================================  ===============  =====================
+
+(``T`` is a C16I period.) The engine therefore runs about 1.9 slots ahead of the pins. The FIFO write
+pointer reaches the C16I side about 0.6 slot (290 ns) before the serializer loads.
+
+The engine's 46-cycle budget is set by its worst slot: up to 8 connection reads of 3-cycle latency,
+then up to 32 byte reads at one per cycle, started no earlier than ``write_done``, and 3 cycles of read
+latency before the last FIFO write. Since 46 is below the shortest strobe interval of 47 cycles, the
+engine always finishes before the next strobe, and the writer's port A accesses of one strobe never
+overlap the engine's port B reads of another.
+
+Constant delay
+--------------
+
+Every constant-delay byte of output frame ``F`` comes from input frame ``F - 1``. Bundles and broadcast
+copies to any number of outputs then keep their multiframe position. The tightest cases are safe:
+
+* Output slot 0 reading input slot 255 is prepared on the strobe that writes slot 255 (edge 7 of input
+  frame ``F``), after the write.
+* Output slot 255 reading input slot 0 is read by about position 512.9 counted from the start of input
+  frame ``F - 1``. Input frame ``F + 1`` overwrites slot 0 of that page from position 513.9.
+
+Minimum delay
+-------------
+
+A byte of input slot ``s`` arrives at position ``s + 1 + b/8`` (the end of its last bit period). It
+leaves in the first output slot that starts at least 3 slots later. Output slot ``j`` of output frame
+``F`` starts at position ``j + 3`` of input frame ``F``, so the byte of input frame ``F`` qualifies when
+``j >= s + 1 + b/8``. For output slot ``j`` the engine reads input frame
+
+* ``F`` if ``j >= s + 1`` and either ``b = 0`` or ``j >= s + 2``
+* ``F - 2`` if ``j = 0``, ``s = 255`` and ``b > 0``
+* ``F - 1`` otherwise.
+
+The second case exists because the byte of slot 255 of frame ``F - 1`` with ``b > 0`` arrives only
+``2 + (8 - b)/8`` slots before output slot 0 of frame ``F`` starts. Its predecessor of frame ``F - 2``
+still sits in the current page (frames ``F`` and ``F - 2`` share a page), since frame ``F`` writes
+slot 255 only at edge 7 of frame ``F + 1``. Every byte picked by the rule was written on an earlier
+strobe, or on the same strobe before the engine ran (case ``j = s + 1``), and none is overwritten before
+it is read. The reference model checks both conditions for every read.
+
+Engine frame boundary
+---------------------
+
+The engine's frame starts when it prepares output slot 0 of output frame ``F``, on the strobe of input
+slot 255 of frame ``F - 1`` (edge 7 of input frame ``F``). That strobe pulses ``frame_boundary``, and at
+the end of its CLK cycle the register file:
+
+* applies a pending connection page swap, if MFI was high at edge 0 of input frame ``F`` and no fill or
+  accepted connection write is unfinished (otherwise the swap stays pending)
+* latches the requested stream enables into the applied enables, except while BIST runs.
+
+The output frame parity comes with the strobe (``strobe_frame`` plus one at slot 255), and the data
+page of frame ``F`` is that parity. Every entry of one output frame comes from one connection page, and
+the output frame that starts 3 slots after an MFI is the first one from a new page.
+
+Stream enables
+--------------
+
+The enables are latched once, at the engine frame boundary, and that one copy is used on both sides:
+
+* On ``clk`` the writer and the engine use the applied enables from the cycle after the boundary
+  strobe, so the engine writes FIFO entries for exactly the streams enabled in output frame ``F``.
+* The change toggles ``enable_toggle``. The frame timer synchronizes it and copies the held vectors into
+  ``rx_active`` and ``tx_active`` at the next frame start edge (edge 23), the edge that loads output
+  slot 0 of frame ``F``.
+
+A stream therefore never serializes a FIFO entry that the engine did not write for it in the current
+frame. A newly enabled output stream starts with output slot 0 of frame ``F``. A disabled one has its
+OE cleared on edge 23 (``tx_enable_now`` gives the new value on the applying edge itself) and its gate
+closes one C16I period later, so no pad is left driving.
+
+An input stream applies at the same edge 23. Its bytes are defined from the next input frame on: a
+byte of input frame ``n`` is defined when its stream was applied at the boundaries of frames ``n - 1``
+and ``n``, and for slot 255 also at the boundary of frame ``n + 1``, whose strobe writes that slot. A
+channel sourced from a byte that is not defined carries an unspecified byte with its entry's OE.
+
+Transmit FIFOs
+--------------
+
+Each output stream has a FIFO of ``FIFO_DEPTH`` entries of 9 bits (byte and OE), written on ``clk`` and
+read on C16I. All 32 advance together, so they share one write pointer and one read pointer.
+
+The write for output slot ``j + 2`` can only start after the strobe from edge ``8j + 23``, which is the
+edge that pops output slot ``j``. So at most two entries (``j`` and ``j + 1``) ever wait in a FIFO:
+
+* With depth 2, the write for slot ``j + 2`` reuses the entry of slot ``j``. The serializer loaded that
+  entry at the edge itself, and the engine's first FIFO write comes at least 6 CLK cycles later (strobe
+  synchronizer and connection read latency). The popped read pointer reaches ``clk`` in 2 to 3
+  cycles, before ``slot_done`` can advance the write pointer past full. This works with a few cycles of
+  margin.
+* With depth 3 or more, an entry is rewritten at least one slot (48 cycles) after it was popped.
+
+``FIFO_DEPTH`` is planned at 4 and is legal from 2 to 8. It is a parameter of ``brookite_core`` and is
+set after the first synthesis to bring the cell count nearest 31,000. One entry is 32 x 9 flops and
+their read multiplexers, about 600 cells, so the depth moves the count by only about 3,500 over its
+range. If the count is still far from 31,000, the planned size is corrected here with the synthesis
+figures and no logic is added or removed to reach a number.
+
+The pointers are Johnson (twisted ring) counters of ``FIFO_DEPTH`` bits: a sequence of length
+``2 * FIFO_DEPTH`` in which exactly one bit changes per step, at every legal depth. Each is synchronized
+into the other domain by two flops. The FIFO is empty when the pointers are equal and full when the
+write pointer is the complement of the read pointer. The read pointer advances at every slot edge at
+which any output stream is enabled, and both pointers restart together at the frame start that applies
+the first enable.
+
+Units
+=====
+
+=======================  ========  ==============================================================
+Unit                     Domain    Function
+=======================  ========  ==============================================================
+``frame_timer``          c16i      edge count from FPI and MFI, slot edge, slot toggle and held
+                                   slot fields, FPO, C16I-side enables, stream and group gate
+                                   enables, root gate enable, ``c16i_busy``
+``rx_stream`` (32)       c16i      bit delay, shift register, byte register
+``rx_slot``              c16i      256-bit slot register, captured at edge ``8s + 15``
+``rx_writer``            clk       strobe from the slot toggle, up to eight word writes per slot
+                                   into data memory port A, only for groups with an applied
+                                   input stream
+``data_memory``          clk       four two-port 1024x32 banks behind wrappers, registers at the
+                                   macro pins
+``connection_memory``    clk       four single-port 1024x64 macros behind wrappers, active and
+                                   shadow page selection
+``tx_engine``            clk       connection reads, entry decode, page choice, byte reads, lane
+                                   select, FIFO writes
+``tx_fifo`` (32)         clk/c16i  staging FIFO of ``FIFO_DEPTH`` 9-bit entries
+``fifo_pointer``         clk/c16i  common Johnson write and read pointers
+``tx_stream`` (32)       c16i      serializer and per-channel output enable
+``spi_slave``            sclk      SPI mode 0 shift logic and command holding register
+``spi_bridge``           clk       command crossing and register read return
+``registers``            clk       register file, enables, swap, connection block write and
+                                   block fill into the shadow page, BIST control
+``mbist``                clk       March test of all eight macros on their BIST ports
+wrappers                           clock gate, synchronizer, reset synchronizer, scan point, pads,
+                                   SRAMs
+=======================  ========  ==============================================================
+
+Every kit cell is instantiated inside a wrapper. ``tx_engine`` is the hardest unit and its 46-cycle
+bound is checked by an assertion.
+
+Memories
+========
+
+Data memory
+-----------
+
+Four ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` banks hold two frame pages of 8,192 bytes. Port A is written
+by the receive writer, port B is read by the engine.
+
+=====================  ==========================================================================
+Item                   Format
+=====================  ==========================================================================
+Word address           ``{page, slot[7:0], group[2:0]}``, 12 bits, ``page`` = input frame parity
+Bank                   ``addr[11:10] = {page, slot[7]}``
+Address in bank        ``addr[9:0] = {slot[6:0], group}``
+Lane ``m`` of a word   bits ``8m + 7 : 8m``, input stream ``4 * group + m``
+=====================  ==========================================================================
+
+The read access is 7.4 to 7.6 ns at the slow corner (estimate, from the SRAM Liberty model), so read
+data drives only a register placed at the macro pins.
+
+Connection memory
+-----------------
+
+Four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros hold the active and the shadow page, each of 8,192
+16-bit entries. Each page lives in its own pair of macros. The engine reads only the active pair and the
+register file writes only the shadow pair, so a single-port macro never sees both in one cycle. A swap
+waits until no write is unfinished, which keeps this true across the swap.
+
+=====================  ==========================================================================
+Item                   Format
+=====================  ==========================================================================
+Word address           ``{page, slot[7:0], group[2:0]}``, one word per output slot and group
+Macro                  ``{page, slot[7]}`` (macros 0 and 1 hold page 0)
+Address in macro       ``{slot[6:0], group}``
+Lane ``m`` of a word   bits ``16m + 15 : 16m``, output stream ``4 * group + m``
+Entry bit 15           OE, output enable of the channel
+Entry bit 14           message mode, bits 7:0 are sent as they are
+Entry bit 13           constant delay (1) or minimum delay (0)
+Entry bits 12:8        source input stream
+Entry bits 7:0         source input slot, or the message byte
+=====================  ==========================================================================
+
+A single entry is written with the macro's bit mask. Read latency is 3 cycles (read in cycle ``t``,
+data valid in cycle ``t + 3`` and held until the next read).
+
+For each applied output stream ``k`` the engine writes one FIFO entry ``{oe, byte}``:
+
+* message mode: ``{OE, entry[7:0]}``
+* OE clear: ``{0, 8'h00}``, with no data read
+* otherwise ``{1, byte}``, where the byte is lane ``i[1:0]`` of the word at
+  ``{page, s', i[4:2]}`` and the page is chosen by the delay rule above
+
+BIST
+----
+
+All eight macros run a March test in parallel on their BIST ports. A start is accepted only when no
+stream is requested or applied, the C16I side is idle and nothing is pending. ``BIST_EN`` rises one
+quiet cycle after the start is accepted and falls one quiet cycle before done. The March data is left
+in the macros, so both connection pages must be reloaded after a BIST. Every ``*_DLY`` pin is tied to 1.
+
+Idle
+----
+
+No macro enable is asserted unless a stream, the SPI or the BIST asks for an access. With no stream
+applied the writer and engine access nothing.
+
+Clocks and gates
+================
+
+============  ===========  ===================================================================
+Clock         Frequency    Reaches
+============  ===========  ===================================================================
+``clk``       100 MHz      writer, engine, memories, FIFO write side, register file, SPI
+                           bridge, BIST
+``c16i``      16.384 MHz   frame timer, slot register, FIFO read side, stream flops
+``sclk``      20 MHz       SPI shift logic, only during transfers
+============  ===========  ===================================================================
+
+The three clocks are asynchronous to each other. No generated clocks are used. ``c16o`` is ``c16i``
+forwarded through a tristate pad and is timed as a data output against ``c16i``, like the streams.
+
+C16I tree
+---------
+
+C16I enters on the north side and feeds the frame timer ungated. From there it goes to a root gate near
+the core centre (``c16i_root``: slot register and FIFO read pointer), then on trunks to the four sides,
+to one gate per group of four streams (8 receive and 8 transmit groups), and below each group gate to
+one gate per stream. A quarter load spread one stream per group therefore clocks only its own streams.
+
+* Stream gate enable: ``active`` or ``active`` delayed one C16I period or (pending enable and frame
+  start coming). The gate opens before a new stream's first edge and closes one period after a
+  disable.
+* Group gate enable: OR of its four stream gate enables.
+* Root gate enable: OR of all 16 group gate enables. It is also ``c16i_busy``, synchronized into
+  ``clk`` for the BIST start check and ``STREAMS_ACTIVE``.
+
+Insertion delay from the pin, pad included, must be at most 3.5 ns to every stream flop on all four
+sides, with at most 0.6 ns of skew. We allocate it as follows (estimates, to be replaced by the clock
+tree report):
+
+=======================================  ===========
+Stage                                    Delay (ns)
+=======================================  ===========
+Input pad                                1.0
+Root gate and centre buffer              0.5
+Trunk to the far side, about 1.5 mm      0.6
+Group gate and its buffer                0.5
+Stream gate and leaf buffer              0.6
+Total                                    3.2
+=======================================  ===========
+
+CLK gates
+---------
+
+``clk`` is a free root from the pad to the synchronizers, the writer's strobe detector and the
+register file's boundary logic. The engine, the writer, the register file, the SPI bridge, the BIST and
+the memory wrappers each gate their own storage. FIFO storage has one gate per group of four streams,
+and below it one gate per stream enabled by that stream's FIFO write.
+
+Every gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable is latched on the low
+phase, so it is timed like a flop D input. Its test enable is tied to ``test_mode``. At least 90% of
+the flops sit behind a gate. The synchronizers and the frame timer are the main ungated flops.
+
+Resets
+======
+
+``rst_n`` asserts asynchronously in every domain and is released through one ``reset_sync`` per domain
+(``rst_n_clk``, ``rst_n_c16i``, ``rst_n_sclk``), each releasing on the second edge of its own clock. In
+``test_mode`` the synchronizer outputs are held inactive. Every control flop has an asynchronous reset,
+so no control output is unknown after reset. Data storage (FIFO entries, macro pin data registers, slot
+register) has none and is qualified by control flops.
+
+Minimum length
+--------------
+
+The minimum ``rst_n`` low time is **300 ns with CLK and C16I running**. Assertion clears every reset
+flop at once without a clock, so the length is set by what must be clocked while in reset: the receiving
+side of every toggle crossing loads its copy of the toggle, three flops deep, and every clock gate latch
+must see a low phase of its clock to close. The slowest such clock is C16I. Three C16I periods plus one
+for the unknown phase of the assertion are 244 ns, so 300 ns leaves about one C16I period of margin.
+On ``clk`` the same chain takes 40 ns. SCLK is not required to run, because in the ``sclk`` domain the
+reset clears only the command toggle, which changes only at the 32nd edge of a command, long after that
+domain's synchronizer has released on the first two edges of the next transfer.
+
+One domain in reset
+-------------------
+
+Since all three domains assert together, a domain is in reset alone only while its clock is stopped or
+has not yet given the two releasing edges. Each then behaves as follows.
+
+* **c16i in reset.** No slot edge, no strobe, no boundary, and the applied enables do not change. Every
+  stream output, ``fpo`` and the C16I-side enables are cleared, so the stream pads are disabled. Stream
+  inputs, FPI and MFI are ignored. The register file keeps taking SPI commands, and after release the
+  edge count runs free until the next FPI.
+* **clk in reset.** The register file is at its reset values, so every enable and the page select are
+  0 and no swap is pending. Strobes are not taken, since ``rx_writer`` loads its copy of the slot
+  toggle while in reset. A command that completes on SCLK while ``clk`` is in reset is dropped (the
+  bridge also loads its toggle copy in reset), and a read in that time returns 0.
+* **sclk in reset.** Only the command toggle is held at 0. The bit counter and shift register are
+  cleared by ``cs_n`` high. A transfer that starts in this state loses nothing, because the toggle is
+  needed only at the 32nd edge.
+
+No port accepts a transfer while the logic behind it is in reset: stream bytes are not captured while
+``c16i`` is in reset, and SPI commands are not executed while ``clk`` is in reset.
+
+SPI timing
+----------
+
+``cs_n`` high clears the SPI bit counter and shift register and nothing else, so a held command and its
+toggle survive the end of a transfer. The clear is held inactive in ``test_mode``. Two limits protect
+the command crossing, both 4 CLK cycles (40 ns):
+
+* ``cs_n`` high time between transfers
+* lag from the last SCLK rising edge of a transfer to ``cs_n`` rising
+
+A read's register value is taken on ``clk`` after the 8th rising edge of the command (address known)
+and must be in the shift path by the 16th, which leaves 7 SCLK periods (350 ns) for a crossing that
+takes about 6 CLK cycles. A write takes effect within 6 CLK cycles after its 32nd rising edge.
+
+Crossings
+=========
+
+==========================  ===========  ==========================================================
+Signal                      Path         Scheme
+==========================  ===========  ==========================================================
+slot register, slot         c16i to clk  held data qualified by ``slot_toggle``, two flops and an
+number, frame, multiframe                edge detector; data held for 8 C16I periods
+FIFO entries                clk to c16i  entry written before the write pointer advances, read
+                                         only at an index the synchronized write pointer passed
+FIFO write pointer          clk to c16i  Johnson code, one bit per step, two flops
+FIFO read pointer           c16i to clk  Johnson code, one bit per step, two flops
+applied enables             clk to c16i  held vectors qualified by ``enable_toggle``, which changes
+                                         at most once per frame; applied at edge 23
+``c16i_busy``               c16i to clk  level, two flops; read only by the BIST start check and
+                                         status
+SPI command                 sclk to clk  held command qualified by a toggle, two flops and an edge
+                                         detector
+register read data          clk to sclk  held from the 8th to after the 16th SCLK edge of a read
+bit delays                  clk to c16i  quasi-static; a field changes only while its stream is
+                                         neither requested nor applied, so its flops are gated off
+``rst_n``                   pad to all   ``reset_sync`` per domain
+``cs_n`` clear              pad to sclk  asynchronous clear, held inactive in ``test_mode``
+``ode``                     pad to pads  combinational to the pad enables, no clock
+==========================  ===========  ==========================================================
+
+Every crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of at most 10 ns, with the
+hold check cut. Each such line in the constraints carries its reason.
+
+Output enable pin
+-----------------
+
+``ode`` low sets every stream, ``c16o`` and ``fpo`` pad enable low at once, with no clock (pad enable
+= ``oe & ode``). Its bound is a ``set_max_delay`` of 10 ns from the ``ode`` port to the pad enable pins
+(``c2p_en``), given with ``-probe``. A bound ending at the stream ports would have their 49 ns output
+delay subtracted from it. Without ``-probe`` the enable pins would become path endpoints and the
+flop-to-port enable path would drop out of the 12 ns output check. The pad's own enable delay of 4.1 to
+4.6 ns follows, so the outputs are in high impedance within about 14.6 ns of ``ode`` falling.
+
+Test modes
+==========
+
+=========  =============  ===========  ==============================================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  ==============================================================
+func       0              0            ``clk`` 100 MHz, ``c16i`` 16.384 MHz, ``sclk`` 20 MHz
+shift      1              1            ``clk``, ``c16i`` and ``sclk`` at 20 MHz from the tester
+bist       0              0            as func, with the BIST running on ``clk`` at 100 MHz
+=========  =============  ===========  ==============================================================
+
+There are eight scan chains. Chain ``n`` is scanned in on ``sti[n]`` and out on ``sto[n]``
+(``n`` = 0 to 7). ``test_mode`` forces every clock gate open, holds the reset synchronizer outputs and
+the ``cs_n`` clear inactive, and enables the eight scan-out pads (for ``k < 8``, ``sto[k]`` is driven by
+``scan_out[k]`` with its enable at 1). A chain stays inside one clock domain, so no chain needs a clock
+mux. The split follows the flop counts: we plan five chains on ``clk``, two on ``c16i`` and one on
+``sclk``, and the scan step sets the final split from the synthesized flop counts. Flops are swapped and
+stitched by a script in the layout flow, and a shift simulation flushes every chain.
+
+Floorplan
+=========
+
+Size
+----
+
+==================================================  ==============
+Item                                                Value
+==================================================  ==============
+Eight macros (about 0.264 mm2 each)                 2.11 mm2
+Standard cells with scan, tree and repair           0.60 mm2
+Core area at 52% utilization                        5.2 mm2
+Core side                                           2.28 mm
+Pad ring per side (pad 180 um, bond pad 70 um,      0.32 mm
+seal ring offset 70 um)
+Die side                                            2.92 mm
+==================================================  ==============
+
+The cell area is an estimate (31,000 cells at about 19 um2 on average). The longest side of the ring
+holds 25 pads of 80 um, 2.0 mm, plus two 180 um corners, 2.36 mm, so utilization and not the ring sets
+the die, at about 3.0 mm square.
+
+Macros and channels
+-------------------
+
+The pins of both macro types are on one long edge.
+
+* The four data banks form a 2x2 block in the north-west of the core, about 1.37 mm wide and 0.77 mm
+  high without the channel. The north pair is placed R0 and the south pair MX, so their pins face a
+  common horizontal channel. Each row holds one page. The receive writer and the port registers sit in
+  that channel, close to the west and north inputs.
+* The four connection macros form a 2x2 block in the south-east, about 1.57 mm wide and 0.67 mm high,
+  arranged the same way, with the engine's connection stage and the register file's write path in
+  their channel.
+* The engine sits in the band of about 0.5 mm between the two blocks. Bytes go on from there to the
+  FIFOs along the east and south edges.
+
+Each channel holds the macro pin registers (about 90 flops per macro) and the hold delay cells for the
+macro inputs (about 400 per block, see Hold), which is about 0.04 mm2 of cells per block. Along a 1.4 mm
+channel that is a band of about 50 um at 60% density, and we plan 60 um of cells plus the routing over
+them.
+
+Edges
+-----
+
+* Receive stream flops along the west and north edges, beside their pads.
+* Transmit FIFOs and serializers along the east and south edges, with each output flop beside its pad.
+* SPI, register file and BIST near the south-west corner, close to the SPI and test pins.
+
+Power grid
+----------
+
+The core is fed only from the four core supply pairs, one per side.
+
+* A core ring and straps on TopMetal1 and TopMetal2.
+* Followpins on Metal1.
+* Metal5 straps over the SRAMs, down to their Metal4 supply pins. Signals use Metal1 to Metal5, and
+  Metal5 is used by the grid as well over the SRAMs.
+* TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for over 50 um, in
+  straps and ring alike (the kit's rule TM2.bR). We check this on the final layout with our own script.
+
+The static IR drop must stay within 2% per rail at 1.25 times full-load power. Drop is linear in
+current, so this is 1.6% at the full-load workload's own power, which is the locked limit (19 mV on the
+1.2 V supply).
+
+Budgets
+=======
+
+Output budget
+-------------
+
+Stream outputs, ``c16o`` and ``fpo`` must switch, enable and disable within 12 ns of the C16I pin into
+10 pF. With 1.5 ns of setup uncertainty, 10.5 ns is left for the path.
+
+=====================================================  ===========
+Part                                                   Delay (ns)
+=====================================================  ===========
+C16I insertion from the pin, pad included              3.5
+Output flop clock to Q                                 0.5
+Route to the pad                                       0.3
+Tristate pad into 10 pF (enable 4.1 to 4.6)            4.6
+Sum                                                    8.9
+With 5% derate                                         9.35
+Left of 10.5 ns                                        1.15
+=====================================================  ===========
+
+These are planning figures, and the sign-off output budget replaces them. A margin of about 1 ns leaves
+no room for a long route, so output flops stay beside their pads. Both tristate pads list a
+``max_capacitance`` below 10 pF, so their pad pins are listed under the sign-off configuration's macro
+pins with that reason. The 30 mA pad gains only 0.15 ns and disables more slowly, so the 16 mA pad is
+used.
+
+Macro paths
+-----------
+
+Read data out of a macro arrives at about 7.6 ns plus 5% derate (estimate, SRAM Liberty model), so it
+goes straight into a flop at the macro. Address, data and enable inputs need about 1.1 ns of setup, so
+their registers may sit up to about 1 mm away. A buffered wire costs about 0.4 ns per mm at the slow
+corner, so the cross-die legs of the pointer chase (connection entry to data bank) and the byte fan-out
+to the FIFOs get a register stage only where placed timing asks for one.
+
+Hold
+----
+
+* The SRAM address, data and mask pins need 0.85 to 1.4 ns of hold (estimate, SRAM Liberty model)
+  against about 0.3 ns of clock to Q. We expect about 800 delay cells in the macro channels.
+* Stream inputs, FPI and MFI have 2 ns of input hold at the pin against up to 3.5 ns of C16I
+  insertion, so each of these 34 inputs needs about 1.4 ns of added delay before its first flop.
+
+Both the channel width and the cell count allow for these cells.
+
+SPI
+---
+
+SCLK is 50 ns. MOSI and ``cs_n`` arrive 20 ns after the rising edge, leaving 30 ns to the next rising
+edge. MISO is launched on the rising edge, so it has the full period less the 22 ns output delay,
+28 ns, for SCLK insertion, clock to Q and the pad. Launching on the falling edge would leave 3 ns, which
+the pads cannot meet.
+
+Power
+-----
+
+Standard-cell power at idle (clocks running, no stream enabled) must be at most 15% of full load, and at
+quarter load (8 input streams, 8 output streams, 2,048 connections) at most 40%.
+
+* At idle the only switching is the free ``clk`` and C16I roots, the synchronizers, the frame timer and
+  the register file's boundary logic. With at least 90% of flops gated and no memory access, the idle
+  share is mostly the ungated clock tree.
+* A quarter load spread one stream per group keeps all 16 C16I group gates open, all 8 word writes and
+  all 8 connection reads per slot, so its fixed share is the largest. The per-stream gates under the
+  group gates limit the stream flops and FIFO storage to the 8 enabled streams, and byte reads and
+  FIFO writes fall to a quarter.
+* A quarter load of two whole groups closes 6 of 8 group gates on each side and writes only 2 words per
+  slot.
+
+Full load is every stream running, every channel connected with broadcast, random payload, and the
+shadow page being written over SPI. Each figure comes from its own testbench run on the final netlist
+(the workload, the spread and the grouped quarter load, and idle).
+
+Verification
+============
+
+The reference model (``model/brookite_model.py``) is a pin-level cycle model in C16I edges, written
+from this specification before the RTL, with its own tests. The testbench is self-checking and is
+written from this specification and the interface document by someone other than the RTL's author. Its
+workload run loads every connection by block fill and block writes, swaps pages at a multiframe, runs
+full load over at least three frames and prints ``FIGURE bytes_per_frame N``, the fewest correct output
+bytes in any complete frame (8,192 at full load). The other runs cover quarter load spread and grouped,
+idle, both delay modes at the slot-255 and slot-0 edges and at exactly 3 slots with bit delays 0 and 7,
+swap with writes pending, each reset alone and together, BIST on good macros and on the fail path, SPI
+timing and ``ode`` with clocks stopped. The FIFO pointer sequence is checked at every depth from 2 to 8
+by a unit test, because the top-level testbench cannot override parameters.
+
+RTL assertions cover what the testbench cannot reach:
+
+* ``data_memory``: port A and port B never address the same word in one cycle.
+* ``fifo_pointer``: no FIFO is empty at a load, and the write pointer never advances while full.
+* ``rx_writer``: every word written equals the slot register lanes of that group captured on that
+  strobe.
+* ``tx_engine``: ``slot_done`` within 46 cycles of the strobe, and no data read before ``write_done``.
+
+The block's main job is a fixed time-division schedule, not a coherence, ordering or replay protocol,
+so no protocol model is made. The schedule's invariants are checked by the reference model and by these
+assertions.
