@@ -1,0 +1,316 @@
+// Transmit engine: reads the entries and bytes of one output slot per strobe and writes them to the FIFOs.
+module tx_engine (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        strobe,
+  input  logic [7:0]  strobe_slot,
+  input  logic        strobe_frame,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        strobe_multiframe,  // swap decision is taken by the register block
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        write_done,
+  input  logic [31:0] tx_enable,
+  input  logic [31:0] bit_delay_nonzero,
+  output logic        frame_boundary,
+  output logic        engine_busy,
+  output logic        conn_read,
+  output logic [7:0]  conn_slot,
+  output logic [2:0]  conn_group,
+  input  logic [63:0] conn_data,
+  output logic        data_read,
+  output logic [11:0] data_addr,
+  input  logic [31:0] data_word,
+  output logic [31:0] fifo_write,
+  output logic [8:0]  fifo_entry,
+  output logic        slot_done
+);
+
+  localparam int DEADLINE = 46;  // clk cycles from the strobe to slot_done
+
+  typedef struct packed {
+    logic       from_memory;
+    logic       page;
+    logic       enable;
+    logic [7:0] field;  // source slot, or the message byte
+    logic [4:0] source;
+  } decoded_entry_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       last;
+    logic [4:0] stream;
+    logic       from_memory;
+    logic [1:0] lane;
+    logic [8:0] value;
+  } byte_stage_t;
+
+  // STROBE AND CLOCK GATE
+
+  logic running;
+  logic start;
+  logic engine_clk;
+
+  assign frame_boundary = strobe & (&strobe_slot);
+
+  // Start on every frame boundary as well, because the enables applied there are not visible until the next cycle
+  assign start = strobe & ((|tx_enable) | (&strobe_slot));
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (start | running),
+    .test_enable (test_mode),
+    .gated_clk   (engine_clk)
+  );
+
+  // SLOT STATE
+
+  logic       capture;
+  logic [7:0] output_slot;
+  logic       output_frame;
+  logic       write_seen;
+  logic [7:0] groups_left;
+  logic [7:0] group_enables;
+  logic       go;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_enables[g] = |tx_enable[4*g +: 4];
+    end
+  end
+
+  assign go = write_seen | write_done;
+  assign engine_busy = running;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      capture <= 1'b0;
+      output_slot <= '0;
+      output_frame <= 1'b0;
+      write_seen <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+      capture <= 1'b1;
+      output_slot <= strobe_slot + 8'd1;
+      output_frame <= strobe_frame ^ (&strobe_slot);
+      write_seen <= write_done;
+    end else begin
+      capture <= 1'b0;
+      write_seen <= go;
+      if (capture && group_enables == '0) begin
+        running <= 1'b0;
+      end
+      if (slot_done) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // CONNECTION READS
+
+  logic [1:0] conn_flight;  // read issued one and two cycles ago
+  logic       conn_ready;   // read data held at conn_data, not yet decoded
+  logic [2:0] pending_group;
+  logic       conn_busy;
+  logic       load_decode;
+  logic [7:0] groups_after;
+
+  assign conn_busy = (|conn_flight) | conn_ready;
+  assign conn_read = (|groups_left) & (~conn_busy | load_decode);
+  assign conn_slot = output_slot;
+  assign groups_after = groups_left & (groups_left - 8'd1);
+
+  always_comb begin
+    conn_group = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (groups_left[g]) begin
+        conn_group = 3'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      groups_left <= '0;
+      conn_flight <= '0;
+      conn_ready <= 1'b0;
+      pending_group <= '0;
+    end else begin
+      if (capture) begin
+        groups_left <= group_enables;
+      end else if (conn_read) begin
+        groups_left <= groups_after;
+      end
+      if (conn_read) begin
+        pending_group <= conn_group;
+      end
+      conn_flight <= {conn_flight[0], conn_read};
+      conn_ready <= conn_flight[1] | (conn_ready & ~load_decode);
+    end
+  end
+
+  // ENTRY DECODE
+
+  decoded_entry_t decoded [4];
+
+  for (genvar m = 0; m < 4; m++) begin : g_decode
+    logic [15:0] entry;
+    logic [8:0]  distance;
+    logic        one_slot_later;
+    logic        two_slots_later;
+    logic        delayed;
+    logic        current_frame;
+    logic        frame_wrap;
+    logic        same_page;
+
+    assign entry = conn_data[16*m +: 16];
+    assign distance = {1'b0, output_slot} - {1'b0, entry[7:0]};
+    assign one_slot_later = ~distance[8] & (distance[7:0] != '0);
+    assign two_slots_later = ~distance[8] & (distance[7:1] != '0);
+    assign delayed = bit_delay_nonzero[entry[12:8]];
+    assign current_frame = one_slot_later & (~delayed | two_slots_later);
+
+    // Output slot 0 from input slot 255 with a bit delay takes frame F - 2, which shares the page of frame F
+    assign frame_wrap = (output_slot == '0) & (&entry[7:0]) & delayed;
+    assign same_page = ~entry[13] & (current_frame | frame_wrap);
+
+    assign decoded[m].from_memory = entry[15] & ~entry[14];
+    assign decoded[m].page = same_page ? output_frame : ~output_frame;
+    assign decoded[m].enable = entry[15];
+    assign decoded[m].field = (entry[15] | entry[14]) ? entry[7:0] : 8'h00;
+    assign decoded[m].source = entry[12:8];
+  end
+
+  // DECODE STAGE
+
+  logic           decode_valid;
+  logic [2:0]     decode_group;
+  logic [3:0]     decode_streams;
+  decoded_entry_t decode_entries [4];
+  logic           issue;
+  logic [1:0]     position;
+  logic [3:0]     streams_after;
+  logic           group_last;
+  logic           slot_last;
+  decoded_entry_t selected;
+
+  assign issue = decode_valid & go;
+  assign streams_after = decode_streams & (decode_streams - 4'd1);
+  assign group_last = (streams_after == '0);
+  assign load_decode = conn_ready & (~decode_valid | (issue & group_last));
+  assign slot_last = group_last & (groups_left == '0) & ~conn_busy;
+
+  always_comb begin
+    position = '0;
+    for (int m = 3; m >= 0; m--) begin
+      if (decode_streams[m]) begin
+        position = 2'(m);
+      end
+    end
+  end
+
+  assign selected = decode_entries[position];
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_valid <= 1'b0;
+      decode_group <= '0;
+      decode_streams <= '0;
+      for (int m = 0; m < 4; m++) begin
+        decode_entries[m] <= '0;
+      end
+    end else if (load_decode) begin
+      decode_valid <= 1'b1;
+      decode_group <= pending_group;
+      decode_streams <= tx_enable[4*pending_group +: 4];
+      for (int m = 0; m < 4; m++) begin
+        decode_entries[m] <= decoded[m];
+      end
+    end else if (issue) begin
+      decode_streams <= streams_after;
+      if (group_last) begin
+        decode_valid <= 1'b0;
+      end
+    end
+  end
+
+  // DATA READS
+
+  assign data_read = issue & selected.from_memory;
+  assign data_addr = {selected.page, selected.field, selected.source[4:2]};
+
+  // BYTE PIPELINE
+
+  // Three stages match the data memory read latency
+  byte_stage_t stages [3];
+  byte_stage_t issued_stream;
+
+  assign issued_stream.valid = issue;
+  assign issued_stream.last = slot_last;
+  assign issued_stream.stream = {decode_group, position};
+  assign issued_stream.from_memory = selected.from_memory;
+  assign issued_stream.lane = selected.source[1:0];
+  assign issued_stream.value = {selected.enable, selected.field};
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 3; n++) begin
+        stages[n] <= '0;
+      end
+    end else begin
+      stages[0] <= issued_stream;
+      stages[1] <= stages[0];
+      stages[2] <= stages[1];
+    end
+  end
+
+  // FIFO WRITE
+
+  logic [7:0] lane_byte;
+  logic       final_write;
+
+  assign lane_byte = data_word[8*stages[2].lane +: 8];
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_entry <= '0;
+      final_write <= 1'b0;
+      slot_done <= 1'b0;
+    end else begin
+      fifo_write <= stages[2].valid ? (32'd1 << stages[2].stream) : '0;
+      if (stages[2].valid) begin
+        fifo_entry <= stages[2].from_memory ? {1'b1, lane_byte} : stages[2].value;
+      end
+      final_write <= stages[2].valid & stages[2].last;
+      slot_done <= final_write;
+    end
+  end
+
+  // CHECKS
+
+  logic [5:0] elapsed;  // cycles since the strobe, for the deadline check only
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elapsed <= '0;
+    end else if (start) begin
+      elapsed <= 6'd1;
+    end else if (elapsed != '1) begin
+      elapsed <= elapsed + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!(strobe && running))
+        else $error("tx_engine: strobe while the previous slot is still in progress");
+      assert (!data_read || go)
+        else $error("tx_engine: data read before write_done of this strobe");
+      assert (!running || elapsed <= 6'(DEADLINE))
+        else $error("tx_engine: slot not done %0d cycles after the strobe", DEADLINE);
+    end
+  end
+
+endmodule
