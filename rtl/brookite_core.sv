@@ -164,6 +164,7 @@ module brookite_core #(
     rx_stream u_rx_stream (
       .clk_stream (c16i_rx_stream[k]),
       .rst_n      (rst_n_c16i),
+      .test_mode  (test_mode),
       .sti        (sti[k]),
       .edge_phase (edge_count[2:0]),
       .bit_delay  (bit_delay[3 * k +: 3]),
@@ -172,11 +173,12 @@ module brookite_core #(
   end
 
   rx_slot u_rx_slot (
-    .clk_root  (c16i_root),
-    .rst_n     (rst_n_c16i),
-    .slot_edge (slot_edge),
-    .bytes     (rx_bytes),
-    .slot_data (slot_data)
+    .clk_stream (c16i_rx_stream),
+    .rst_n      (rst_n_c16i),
+    .test_mode  (test_mode),
+    .slot_edge  (slot_edge),
+    .bytes      (rx_bytes),
+    .slot_data  (slot_data)
   );
 
   logic        strobe;
@@ -188,6 +190,7 @@ module brookite_core #(
   logic        data_write;
   logic [11:0] data_write_addr;
   logic [31:0] data_write_data;
+  logic [3:0]  data_write_lanes;
 
   rx_writer u_rx_writer (
     .clk               (clk),
@@ -207,7 +210,8 @@ module brookite_core #(
     .writer_busy       (writer_busy),
     .write             (data_write),
     .write_addr        (data_write_addr),
-    .write_data        (data_write_data)
+    .write_data        (data_write_data),
+    .write_lanes       (data_write_lanes)
   );
 
   // MEMORIES
@@ -233,6 +237,7 @@ module brookite_core #(
     .write       (data_write),
     .write_addr  (data_write_addr),
     .write_data  (data_write_data),
+    .write_lanes (data_write_lanes),
     .read        (data_read),
     .read_addr   (data_read_addr),
     .read_data   (data_read_data),
@@ -250,6 +255,7 @@ module brookite_core #(
   logic         conn_read;
   logic [7:0]   conn_read_slot;
   logic [2:0]   conn_read_group;
+  logic [3:0]   conn_read_lanes;
   logic [63:0]  conn_read_data;
   logic         conn_write;
   logic [7:0]   conn_write_slot;
@@ -266,6 +272,7 @@ module brookite_core #(
     .read        (conn_read),
     .read_slot   (conn_read_slot),
     .read_group  (conn_read_group),
+    .read_lanes  (conn_read_lanes),
     .read_data   (conn_read_data),
     .write       (conn_write),
     .write_slot  (conn_write_slot),
@@ -333,6 +340,7 @@ module brookite_core #(
     .conn_read         (conn_read),
     .conn_slot         (conn_read_slot),
     .conn_group        (conn_read_group),
+    .conn_lanes        (conn_read_lanes),
     .conn_data         (conn_read_data),
     .data_read         (data_read),
     .data_addr         (data_read_addr),
@@ -361,12 +369,22 @@ module brookite_core #(
     .read_valid    (fifo_read_valid)
   );
 
+  logic         clk_fifo;
   logic [7:0]   clk_fifo_group;
   logic [287:0] fifo_read_entry;
 
+  // The group gates sit under one gate for all FIFO writes, so between writes only that one
+  // gate sees the free clk.
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (|fifo_write),
+    .test_enable (test_mode),
+    .gated_clk   (clk_fifo)
+  );
+
   for (genvar g = 0; g < 8; g++) begin : g_fifo_group
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (clk_fifo),
       .enable      (|fifo_write[4 * g +: 4]),
       .test_enable (test_mode),
       .gated_clk   (clk_fifo_group[g])

@@ -7,6 +7,7 @@ module connection_memory (
   input  logic         read,
   input  logic [7:0]   read_slot,
   input  logic [2:0]   read_group,
+  input  logic [3:0]   read_lanes,  // entries of the read word that the engine will use
   output logic [63:0]  read_data,
   input  logic         write,
   input  logic [7:0]   write_slot,
@@ -77,6 +78,7 @@ module connection_memory (
       .addr        (addr[macro]),
       .data        (data),
       .mask        (write_mask),
+      .read_lanes  (read_lanes),
       .dout        (dout[macro])
     );
 

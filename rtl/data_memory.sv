@@ -6,6 +6,7 @@ module data_memory (
   input  logic         write,
   input  logic [11:0]  write_addr,
   input  logic [31:0]  write_data,
+  input  logic [3:0]   write_lanes,  // byte lanes of the word that carry enabled streams
   input  logic         read,
   input  logic [11:0]  read_addr,
   output logic [31:0]  read_data,
@@ -66,6 +67,7 @@ module data_memory (
       .a_ren       (a_ren),
       .a_addr      (a_addr),
       .a_data      (a_data),
+      .a_lanes     (write_lanes),
       .a_dout      (a_dout[bank]),
       .b_men       (b_men[bank]),
       .b_addr      (b_addr),

@@ -68,15 +68,24 @@ module frame_timer (
 
   // SLOT STROBE
 
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (c16i),
+    .enable      (slot_edge),
+    .test_enable (test_mode),
+    .gated_clk   (slot_clk)
+  );
+
   // Slot s is captured at edge 8s + 15, so slot 255 falls at edge 7 of the next frame and
   // the frame parity turns over at the capture of slot 0.
-  always_ff @(posedge c16i or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_toggle <= 1'b0;
       slot_number <= '0;
       slot_frame <= 1'b0;
       slot_multiframe <= 1'b0;
-    end else if (slot_edge) begin
+    end else begin
       slot_toggle <= !slot_toggle;
       slot_number <= edge_count[10:3] - 8'd1;
       slot_multiframe <= multiframe;

@@ -17,7 +17,8 @@ module rx_writer (
   output logic         writer_busy,
   output logic         write,
   output logic [11:0]  write_addr,
-  output logic [31:0]  write_data
+  output logic [31:0]  write_data,
+  output logic [3:0]   write_lanes   // lanes of the word that hold an enabled stream
 );
 
   // STROBE
@@ -43,14 +44,27 @@ module rx_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
-      settle <= '0;
       strobe <= 1'b0;
     end else begin
       toggle_seen <= toggle_sync;
-      if (settle != 2'd3)
-        settle <= settle + 2'd1;
       strobe <= detect;
     end
+  end
+
+  logic settle_clk;
+
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (settle != 2'd3),
+    .test_enable (test_mode),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n)
+      settle <= '0;
+    else
+      settle <= settle + 2'd1;
   end
 
   // GROUP SELECT
@@ -85,31 +99,26 @@ module rx_writer (
     .gated_clk   (writer_clk)
   );
 
-  // The held slot fields and the slot register are stable for a whole slot after the toggle,
-  // so they are taken here without synchronizers.
+  logic       load_word;
+  logic [2:0] write_group;
+
+  assign load_word = running & ~detect & remaining[next_group];
+
   always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_slot <= '0;
-      strobe_frame <= 1'b0;
-      strobe_multiframe <= 1'b0;
       remaining <= '0;
       running <= 1'b0;
       write <= 1'b0;
-      write_addr <= '0;
       write_done <= 1'b0;
     end else begin
       write <= 1'b0;
       write_done <= 1'b0;
       if (detect) begin
-        strobe_slot <= slot_number;
-        strobe_frame <= slot_frame;
-        strobe_multiframe <= slot_multiframe;
         remaining <= group_enabled;
         running <= 1'b1;
       end else if (running) begin
         if (remaining != 8'd0) begin
           write <= 1'b1;
-          write_addr <= {strobe_frame, strobe_slot, next_group};
           remaining[next_group] <= 1'b0;
         end else begin
           write_done <= 1'b1;
@@ -119,8 +128,69 @@ module rx_writer (
     end
   end
 
-  always_ff @(posedge writer_clk) begin
-    write_data <= slot_data[32 * next_group +: 32];
+  // The held slot fields and the slot register are stable for a whole slot after the toggle,
+  // so they are taken here without synchronizers.
+  logic fields_clk;
+
+  clock_gate u_fields_gate (
+    .clk         (writer_clk),
+    .enable      (detect),
+    .test_enable (test_mode),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_slot <= '0;
+      strobe_frame <= 1'b0;
+      strobe_multiframe <= 1'b0;
+    end else begin
+      strobe_slot <= slot_number;
+      strobe_frame <= slot_frame;
+      strobe_multiframe <= slot_multiframe;
+    end
+  end
+
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (writer_clk),
+    .enable      (load_word),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_group <= '0;
+      write_lanes <= '0;
+    end else begin
+      write_group <= next_group;
+      write_lanes <= rx_enable[4 * next_group +: 4];
+    end
+  end
+
+  // The frame and slot bits stay at the held fields, which change only at the next strobe while
+  // no write is asserted.
+  assign write_addr = {strobe_frame, strobe_slot, write_group};
+
+  // A lane loads only for an enabled stream, so a disabled stream's lane keeps a stale byte
+  for (genvar m = 0; m < 4; m++) begin : g_lane
+    logic       lane_clk;
+    logic [7:0] lane_q;
+
+    clock_gate u_gate (
+      .clk         (writer_clk),
+      .enable      (load_word & rx_enable[4 * next_group + m]),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_q <= slot_data[32 * next_group + 8 * m +: 8];
+    end
+
+    assign write_data[8 * m +: 8] = lane_q;
   end
 
   assign writer_busy = (remaining != 8'd0) | write;
@@ -129,9 +199,19 @@ module rx_writer (
 
   // A slot toggle that differs from the one of the strobe means the slot register has
   // already captured the next slot, so the word came too late.
+  logic [31:0] lanes_written;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      lanes_written[8 * m +: 8] = {8{write_lanes[m]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (write) begin
-      assert (slot_toggle == toggle_seen && write_data == slot_data[32 * write_addr[2:0] +: 32])
+      assert (slot_toggle == toggle_seen
+              && (write_data & lanes_written)
+                 == (slot_data[32 * write_addr[2:0] +: 32] & lanes_written))
         else $error("rx_writer: word %h differs from the slot register", write_addr);
     end
     if (detect) begin

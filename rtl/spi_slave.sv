@@ -17,6 +17,7 @@ module spi_slave (
   // TRANSFER STATE
 
   logic        transfer_rst_n;
+  logic        transfer_clk;
   logic [4:0]  bit_count;
   logic [30:0] shift;
   logic        read_command;
@@ -24,7 +25,17 @@ module spi_slave (
   // cs_n high clears the position in the command, but scan must not see it as a reset
   assign transfer_rst_n = ~cs_n | test_mode;
 
-  always_ff @(posedge sclk or negedge transfer_rst_n) begin
+  // Every sclk flop is cleared or unchanged while cs_n is high, so the transfer gate stops them
+  // there in case the master leaves SCLK running between transfers. cs_n must fall before the
+  // first rising edge by the latch setup, which is less than the recovery the cleared flops need.
+  clock_gate u_transfer_gate (
+    .clk         (sclk),
+    .enable      (~cs_n),
+    .test_enable (test_mode),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge transfer_rst_n) begin
     if (!transfer_rst_n) begin
       bit_count <= '0;
       shift <= '0;
@@ -46,7 +57,7 @@ module spi_slave (
   assign take_read = header_edge & ~shift[6];
   assign take_write = last_edge & shift[30];
 
-  always_ff @(posedge sclk or negedge transfer_rst_n) begin
+  always_ff @(posedge transfer_clk or negedge transfer_rst_n) begin
     if (!transfer_rst_n) begin
       read_command <= 1'b0;
     end else if (header_edge) begin
@@ -65,7 +76,7 @@ module spi_slave (
   assign data_field = read_command & (bit_count >= 5'd15) & ~last_edge;
   assign data_index = 4'd14 - bit_count[3:0];
 
-  always_ff @(posedge sclk or negedge transfer_rst_n) begin
+  always_ff @(posedge transfer_clk or negedge transfer_rst_n) begin
     if (!transfer_rst_n) begin
       miso <= 1'b0;
     end else begin
@@ -78,7 +89,7 @@ module spi_slave (
   logic held_clk;
 
   clock_gate u_held_gate (
-    .clk         (sclk),
+    .clk         (transfer_clk),
     .enable      (take_read | take_write),
     .test_enable (test_mode),
     .gated_clk   (held_clk)
@@ -97,7 +108,7 @@ module spi_slave (
 
   // COMMAND TOGGLES
 
-  always_ff @(posedge sclk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_toggle <= 1'b0;
       write_toggle <= 1'b0;

@@ -9,6 +9,7 @@ module sram_dp_1024x32 (
   input  logic        a_ren,
   input  logic [9:0]  a_addr,
   input  logic [31:0] a_data,
+  input  logic [3:0]  a_lanes,  // byte lanes of A_DIN to load for a write
   output logic [31:0] a_dout,
   input  logic        b_men,
   input  logic [9:0]  b_addr,
@@ -19,6 +20,10 @@ module sram_dp_1024x32 (
   // covers those registers and each pin pair needs its hold repair only once. Port B only
   // reads, so its write pins are tied off.
 
+  // The address, data and DOUT registers of a port sit under gates of their own below the port
+  // clock and load only for the access that uses them. Outside BIST they hold between accesses,
+  // which the macro ignores while MEN is low. In BIST they load at every edge of the port clock.
+
   // PORT A
 
   logic        a_clk;
@@ -27,13 +32,18 @@ module sram_dp_1024x32 (
   logic        a_ren_q;
   logic        a_read_q;  // read at the last edge, DOUT is captured at this one
   logic        a_bist_q;
+  logic        a_bist_any;
+  logic        a_request_clk;
+  logic        a_read_clk;
   logic [9:0]  a_addr_q;
   logic [31:0] a_data_q;
   logic [31:0] a_dout_macro;
 
+  assign a_bist_any = bist_enable | a_bist_q;
+
   clock_gate u_gate_a (
     .clk         (clk),
-    .enable      (a_men | a_men_q | a_read_q | bist_enable | a_bist_q),
+    .enable      (a_men | a_men_q | a_read_q | a_bist_any),
     .test_enable (test_mode),
     .gated_clk   (a_clk)
   );
@@ -54,10 +64,45 @@ module sram_dp_1024x32 (
     end
   end
 
-  // DOUT holds between reads, so its register may load at every gated edge
-  always_ff @(posedge a_clk) begin
+  clock_gate u_request_gate_a (
+    .clk         (a_clk),
+    .enable      (a_men | a_bist_any),
+    .test_enable (test_mode),
+    .gated_clk   (a_request_clk)
+  );
+
+  always_ff @(posedge a_request_clk) begin
     a_addr_q <= a_addr;
-    a_data_q <= a_data;
+  end
+
+  // A byte lane that no enabled stream uses keeps its last value and writes it again
+  for (genvar lane = 0; lane < 4; lane++) begin : g_data
+    logic       data_clk;
+    logic [7:0] data_q;
+
+    clock_gate u_gate (
+      .clk         (a_clk),
+      .enable      ((a_men & a_lanes[lane]) | a_bist_any),
+      .test_enable (test_mode),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= a_data[8 * lane +: 8];
+    end
+
+    assign a_data_q[8 * lane +: 8] = data_q;
+  end
+
+  // Port A reads only in BIST
+  clock_gate u_read_gate_a (
+    .clk         (a_clk),
+    .enable      (a_read_q | a_bist_any),
+    .test_enable (test_mode),
+    .gated_clk   (a_read_clk)
+  );
+
+  always_ff @(posedge a_read_clk) begin
     a_dout <= a_dout_macro;
   end
 
@@ -67,12 +112,17 @@ module sram_dp_1024x32 (
   logic        b_men_q;
   logic        b_read_q;
   logic        b_bist_q;
+  logic        b_bist_any;
+  logic        b_request_clk;
+  logic        b_read_clk;
   logic [9:0]  b_addr_q;
   logic [31:0] b_dout_macro;
 
+  assign b_bist_any = bist_enable | b_bist_q;
+
   clock_gate u_gate_b (
     .clk         (clk),
-    .enable      (b_men | b_men_q | b_read_q | bist_enable | b_bist_q),
+    .enable      (b_men | b_men_q | b_read_q | b_bist_any),
     .test_enable (test_mode),
     .gated_clk   (b_clk)
   );
@@ -89,8 +139,25 @@ module sram_dp_1024x32 (
     end
   end
 
-  always_ff @(posedge b_clk) begin
+  clock_gate u_request_gate_b (
+    .clk         (b_clk),
+    .enable      (b_men | b_bist_any),
+    .test_enable (test_mode),
+    .gated_clk   (b_request_clk)
+  );
+
+  always_ff @(posedge b_request_clk) begin
     b_addr_q <= b_addr;
+  end
+
+  clock_gate u_read_gate_b (
+    .clk         (b_clk),
+    .enable      (b_read_q | b_bist_any),
+    .test_enable (test_mode),
+    .gated_clk   (b_read_clk)
+  );
+
+  always_ff @(posedge b_read_clk) begin
     b_dout <= b_dout_macro;
   end
 

@@ -17,6 +17,7 @@ module tx_engine (
   output logic        conn_read,
   output logic [7:0]  conn_slot,
   output logic [2:0]  conn_group,
+  output logic [3:0]  conn_lanes,
   input  logic [63:0] conn_data,
   output logic        data_read,
   output logic [11:0] data_addr,
@@ -37,7 +38,6 @@ module tx_engine (
   } decoded_entry_t;
 
   typedef struct packed {
-    logic       valid;
     logic       last;
     logic [4:0] stream;
     logic       from_memory;
@@ -86,14 +86,10 @@ module tx_engine (
     if (!rst_n) begin
       running <= 1'b0;
       capture <= 1'b0;
-      output_slot <= '0;
-      output_frame <= 1'b0;
       write_seen <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
       capture <= 1'b1;
-      output_slot <= strobe_slot + 8'd1;
-      output_frame <= strobe_frame ^ (&strobe_slot);
       write_seen <= write_done;
     end else begin
       capture <= 1'b0;
@@ -104,6 +100,28 @@ module tx_engine (
       if (slot_done) begin
         running <= 1'b0;
       end
+    end
+  end
+
+  // Registers that load at only a few cycles of the busy time have gates of their own under the
+  // engine gate, so the engine clock itself reaches only the sequencing flops.
+
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (engine_clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_slot <= '0;
+      output_frame <= 1'b0;
+    end else begin
+      output_slot <= strobe_slot + 8'd1;
+      output_frame <= strobe_frame ^ (&strobe_slot);
     end
   end
 
@@ -119,6 +137,7 @@ module tx_engine (
   assign conn_busy = (|conn_flight) | conn_ready;
   assign conn_read = (|groups_left) & (~conn_busy | load_decode);
   assign conn_slot = output_slot;
+  assign conn_lanes = tx_enable[4*conn_group +: 4];
   assign groups_after = groups_left & (groups_left - 8'd1);
 
   always_comb begin
@@ -130,21 +149,36 @@ module tx_engine (
     end
   end
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (engine_clk),
+    .enable      (capture | conn_read),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       groups_left <= '0;
-      conn_flight <= '0;
-      conn_ready <= 1'b0;
       pending_group <= '0;
     end else begin
       if (capture) begin
         groups_left <= group_enables;
-      end else if (conn_read) begin
+      end else begin
         groups_left <= groups_after;
       end
       if (conn_read) begin
         pending_group <= conn_group;
       end
+    end
+  end
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      conn_flight <= '0;
+      conn_ready <= 1'b0;
+    end else begin
       conn_flight <= {conn_flight[0], conn_read};
       conn_ready <= conn_flight[1] | (conn_ready & ~load_decode);
     end
@@ -212,27 +246,58 @@ module tx_engine (
 
   assign selected = decode_entries[position];
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
+  logic       decode_clk;
+  logic [3:0] pending_streams;
+
+  assign pending_streams = tx_enable[4*pending_group +: 4];
+
+  clock_gate u_decode_gate (
+    .clk         (engine_clk),
+    .enable      (load_decode | issue),
+    .test_enable (test_mode),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
       decode_group <= '0;
       decode_streams <= '0;
-      for (int m = 0; m < 4; m++) begin
-        decode_entries[m] <= '0;
-      end
     end else if (load_decode) begin
       decode_valid <= 1'b1;
       decode_group <= pending_group;
-      decode_streams <= tx_enable[4*pending_group +: 4];
-      for (int m = 0; m < 4; m++) begin
-        decode_entries[m] <= decoded[m];
-      end
-    end else if (issue) begin
+      decode_streams <= pending_streams;
+    end else begin
       decode_streams <= streams_after;
       if (group_last) begin
         decode_valid <= 1'b0;
       end
     end
+  end
+
+  // Only the entries of enabled streams are taken, so the decode work follows the stream count
+  // and not the group count. The entry of a disabled stream keeps a stale value that is never
+  // selected.
+  for (genvar m = 0; m < 4; m++) begin : g_entry
+    logic           entry_clk;
+    decoded_entry_t entry_q;
+
+    clock_gate u_gate (
+      .clk         (engine_clk),
+      .enable      (load_decode & pending_streams[m]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= decoded[m];
+      end
+    end
+
+    assign decode_entries[m] = entry_q;
   end
 
   // DATA READS
@@ -242,51 +307,107 @@ module tx_engine (
 
   // BYTE PIPELINE
 
-  // Three stages match the data memory read latency
+  // Three stages match the data memory read latency. A stage's payload loads only when a byte
+  // enters it.
+  logic [2:0]  stage_valid;
+  logic [2:0]  stage_load;
   byte_stage_t stages [3];
+  byte_stage_t stage_input [3];
   byte_stage_t issued_stream;
 
-  assign issued_stream.valid = issue;
   assign issued_stream.last = slot_last;
   assign issued_stream.stream = {decode_group, position};
   assign issued_stream.from_memory = selected.from_memory;
   assign issued_stream.lane = selected.source[1:0];
   assign issued_stream.value = {selected.enable, selected.field};
+  assign stage_load = {stage_valid[1:0], issue};
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
+  // The pipeline has a gate of its own, open from an issue until the last byte has left
+  logic pipe_clk;
+  logic write_valid;
+  logic final_write;
+
+  clock_gate u_pipe_gate (
+    .clk         (engine_clk),
+    .enable      (issue | (|stage_valid) | write_valid | final_write | slot_done),
+    .test_enable (test_mode),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 0; n < 3; n++) begin
-        stages[n] <= '0;
-      end
+      stage_valid <= '0;
     end else begin
-      stages[0] <= issued_stream;
-      stages[1] <= stages[0];
-      stages[2] <= stages[1];
+      stage_valid <= stage_load;
     end
+  end
+
+  assign stage_input[0] = issued_stream;
+  assign stage_input[1] = stages[0];
+  assign stage_input[2] = stages[1];
+
+  for (genvar n = 0; n < 3; n++) begin : g_stage
+    logic        stage_clk;
+    byte_stage_t stage_q;
+
+    clock_gate u_gate (
+      .clk         (pipe_clk),
+      .enable      (stage_load[n]),
+      .test_enable (test_mode),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_q <= '0;
+      end else begin
+        stage_q <= stage_input[n];
+      end
+    end
+
+    assign stages[n] = stage_q;
   end
 
   // FIFO WRITE
 
   logic [7:0] lane_byte;
-  logic       final_write;
+  logic       write_clk;
+  logic [4:0] write_stream;
 
   assign lane_byte = data_word[8*stages[2].lane +: 8];
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_write <= '0;
-      fifo_entry <= '0;
+      write_valid <= 1'b0;
       final_write <= 1'b0;
       slot_done <= 1'b0;
     end else begin
-      fifo_write <= stages[2].valid ? (32'd1 << stages[2].stream) : '0;
-      if (stages[2].valid) begin
-        fifo_entry <= stages[2].from_memory ? {1'b1, lane_byte} : stages[2].value;
-      end
-      final_write <= stages[2].valid & stages[2].last;
+      write_valid <= stage_valid[2];
+      final_write <= stage_valid[2] & stages[2].last;
       slot_done <= final_write;
     end
   end
+
+  clock_gate u_write_gate (
+    .clk         (pipe_clk),
+    .enable      (stage_valid[2]),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_stream <= '0;
+      fifo_entry <= '0;
+    end else begin
+      write_stream <= stages[2].stream;
+      fifo_entry <= stages[2].from_memory ? {1'b1, lane_byte} : stages[2].value;
+    end
+  end
+
+  // The stream number is held instead of the one-hot vector, which would take 32 flops. The
+  // decoded strobes feed clock gate enables only, and those are latched while the clock is low.
+  assign fifo_write = write_valid ? (32'd1 << write_stream) : '0;
 
   // CHECKS
 
