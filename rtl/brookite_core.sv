@@ -160,13 +160,15 @@ module brookite_core #(
   logic [255:0] rx_bytes;
   logic [255:0] slot_data;
 
+  // The edge phase and the slot edge reach a stream only while its clock gate is open, so the
+  // logic of a stream that is off stays still.
   for (genvar k = 0; k < 32; k++) begin : g_rx_stream
     rx_stream u_rx_stream (
       .clk_stream (c16i_rx_stream[k]),
       .rst_n      (rst_n_c16i),
       .test_mode  (test_mode),
       .sti        (sti[k]),
-      .edge_phase (edge_count[2:0]),
+      .edge_phase (edge_count[2:0] & {3{rx_stream_gate[k]}}),
       .bit_delay  (bit_delay[3 * k +: 3]),
       .byte_q     (rx_bytes[8 * k +: 8])
     );
@@ -321,7 +323,7 @@ module brookite_core #(
   logic        frame_boundary;
   logic        engine_busy;
   logic [31:0] fifo_write;
-  logic [8:0]  fifo_entry;
+  logic [71:0] fifo_entry;
   logic        slot_done;
 
   tx_engine u_tx_engine (
@@ -359,6 +361,7 @@ module brookite_core #(
   fifo_pointer #(.DEPTH(FIFO_DEPTH)) u_fifo_pointer (
     .clk           (clk),
     .rst_n_clk     (rst_n_clk),
+    .test_mode     (test_mode),
     .advance_write (slot_done),
     .write_index   (fifo_write_index),
     .c16i          (c16i),
@@ -397,8 +400,9 @@ module brookite_core #(
       .rst_n       (rst_n_clk),
       .test_mode   (test_mode),
       .write       (fifo_write[k]),
-      .write_entry (fifo_entry),
+      .write_entry (fifo_entry[9 * (k / 4) +: 9]),
       .write_index (fifo_write_index),
+      .read_enable (tx_stream_gate[k]),
       .read_index  (fifo_read_index),
       .read_entry  (fifo_read_entry[9 * k +: 9])
     );
@@ -413,7 +417,7 @@ module brookite_core #(
     tx_stream u_tx_stream (
       .clk_stream (c16i_tx_stream[k]),
       .rst_n      (rst_n_c16i),
-      .slot_edge  (slot_edge),
+      .slot_edge  (slot_edge & tx_stream_gate[k]),
       .enable_now (tx_enable_now[k] & fifo_read_valid),
       .fifo_entry (fifo_read_entry[9 * k +: 9]),
       .sto_data   (tx_data[k]),

@@ -4,6 +4,7 @@ module fifo_pointer #(
 ) (
   input  logic       clk,
   input  logic       rst_n_clk,
+  input  logic       test_mode,
   input  logic       advance_write,
   output logic [2:0] write_index,
   input  logic       c16i,
@@ -31,7 +32,18 @@ module fifo_pointer #(
 
   // WRITE SIDE
 
-  always_ff @(posedge clk or negedge rst_n_clk) begin
+  // The write pointer steps once a slot, so it has a gate of its own. The enable stays on the
+  // flops because test_mode holds the gate open.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (advance_write),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
       write_pointer <= '0;
     end else if (advance_write) begin

@@ -41,7 +41,18 @@ module rx_writer (
   // captured long ago, so strobes start only once the synchronizer holds a real sample.
   assign detect = settle == 2'd3 && toggle_sync != toggle_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The edge detect clocks only while the toggle differs from its copy or a strobe is out, so
+  // between slots only the synchronizer sees the free clk.
+  logic detect_clk;
+
+  clock_gate u_detect_gate (
+    .clk         (clk),
+    .enable      ((toggle_sync ^ toggle_seen) | strobe),
+    .test_enable (test_mode),
+    .gated_clk   (detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       strobe <= 1'b0;

@@ -41,9 +41,21 @@ module spi_bridge (
   logic write_toggle_copy;
   logic read_event;
   logic write_event;
+  logic register_read;
+  logic event_clk;
 
-  // The copies load on every edge, also in reset, so a reset of either side never makes a command
-  always_ff @(posedge clk) begin
+  // The copies and request pulses clock only while a toggle is seen or a pulse is out, so between
+  // commands only the synchronizers see the free clk.
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      ((read_toggle_sync ^ read_toggle_copy) | (write_toggle_sync ^ write_toggle_copy) |
+                  register_read | register_write),
+    .test_enable (test_mode),
+    .gated_clk   (event_clk)
+  );
+
+  // The copies load also in reset, so a reset of either side never makes a command
+  always_ff @(posedge event_clk) begin
     read_toggle_copy <= read_toggle_sync;
     write_toggle_copy <= write_toggle_sync;
   end
@@ -53,9 +65,7 @@ module spi_bridge (
 
   // REQUEST PULSES
 
-  logic register_read;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       register_read <= 1'b0;
       register_write <= 1'b0;

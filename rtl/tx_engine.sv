@@ -23,7 +23,7 @@ module tx_engine (
   output logic [11:0] data_addr,
   input  logic [31:0] data_word,
   output logic [31:0] fifo_write,
-  output logic [8:0]  fifo_entry,
+  output logic [71:0] fifo_entry,         // group g in bits 9g+8:9g
   output logic        slot_done
 );
 
@@ -127,15 +127,31 @@ module tx_engine (
 
   // CONNECTION READS
 
-  logic [1:0] conn_flight;  // read issued one and two cycles ago
-  logic       conn_ready;   // read data held at conn_data, not yet decoded
-  logic [2:0] pending_group;
+  // A read waits for the one before it to be decoded, except when every word ahead of it holds a
+  // single stream. Those words leave the decode stage one a cycle, so the new word can be taken as
+  // it returns, and with one stream per group the reads go back to back.
+  logic [1:0] conn_flight;      // read issued one and two cycles ago
+  logic       conn_ready;       // read data held at conn_data, not yet decoded
+  logic [2:0] flight_group [2];
+  logic [2:0] ready_group;
   logic       conn_busy;
   logic       load_decode;
+  logic       decode_ending;
+  logic       back_to_back;
   logic [7:0] groups_after;
+  logic [7:0] single_stream;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      single_stream[g] = $countones(tx_enable[4*g +: 4]) == 1;
+    end
+  end
 
   assign conn_busy = (|conn_flight) | conn_ready;
-  assign conn_read = (|groups_left) & (~conn_busy | load_decode);
+  assign back_to_back = go & decode_ending & (~conn_ready | (load_decode & single_stream[ready_group])) &
+                        (~conn_flight[0] | single_stream[flight_group[0]]) &
+                        (~conn_flight[1] | single_stream[flight_group[1]]);
+  assign conn_read = (|groups_left) & (~conn_busy | (load_decode & ~(|conn_flight)) | back_to_back);
   assign conn_slot = output_slot;
   assign conn_lanes = tx_enable[4*conn_group +: 4];
   assign groups_after = groups_left & (groups_left - 8'd1);
@@ -161,16 +177,10 @@ module tx_engine (
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       groups_left <= '0;
-      pending_group <= '0;
+    end else if (capture) begin
+      groups_left <= group_enables;
     end else begin
-      if (capture) begin
-        groups_left <= group_enables;
-      end else begin
-        groups_left <= groups_after;
-      end
-      if (conn_read) begin
-        pending_group <= conn_group;
-      end
+      groups_left <= groups_after;
     end
   end
 
@@ -181,6 +191,28 @@ module tx_engine (
     end else begin
       conn_flight <= {conn_flight[0], conn_read};
       conn_ready <= conn_flight[1] | (conn_ready & ~load_decode);
+    end
+  end
+
+  logic flight_clk;
+
+  clock_gate u_flight_gate (
+    .clk         (engine_clk),
+    .enable      (conn_read | (|conn_flight)),
+    .test_enable (test_mode),
+    .gated_clk   (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_group <= '{default: '0};
+      ready_group <= '0;
+    end else begin
+      flight_group[0] <= conn_group;
+      flight_group[1] <= flight_group[0];
+      if (conn_flight[1]) begin
+        ready_group <= flight_group[1];
+      end
     end
   end
 
@@ -232,7 +264,8 @@ module tx_engine (
   assign issue = decode_valid & go;
   assign streams_after = decode_streams & (decode_streams - 4'd1);
   assign group_last = (streams_after == '0);
-  assign load_decode = conn_ready & (~decode_valid | (issue & group_last));
+  assign decode_ending = ~decode_valid | (issue & group_last);
+  assign load_decode = conn_ready & decode_ending;
   assign slot_last = group_last & (groups_left == '0) & ~conn_busy;
 
   always_comb begin
@@ -249,7 +282,7 @@ module tx_engine (
   logic       decode_clk;
   logic [3:0] pending_streams;
 
-  assign pending_streams = tx_enable[4*pending_group +: 4];
+  assign pending_streams = tx_enable[4*ready_group +: 4];
 
   clock_gate u_decode_gate (
     .clk         (engine_clk),
@@ -265,7 +298,7 @@ module tx_engine (
       decode_streams <= '0;
     end else if (load_decode) begin
       decode_valid <= 1'b1;
-      decode_group <= pending_group;
+      decode_group <= ready_group;
       decode_streams <= pending_streams;
     end else begin
       decode_streams <= streams_after;
@@ -373,8 +406,10 @@ module tx_engine (
   logic [7:0] lane_byte;
   logic       write_clk;
   logic [4:0] write_stream;
+  logic [8:0] write_value;
 
   assign lane_byte = data_word[8*stages[2].lane +: 8];
+  assign write_value = stages[2].from_memory ? {1'b1, lane_byte} : stages[2].value;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,11 +433,33 @@ module tx_engine (
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_stream <= '0;
-      fifo_entry <= '0;
     end else begin
       write_stream <= stages[2].stream;
-      fifo_entry <= stages[2].from_memory ? {1'b1, lane_byte} : stages[2].value;
     end
+  end
+
+  // One entry register per FIFO group, so a write moves the data inputs of four FIFOs and not
+  // of all 32.
+  for (genvar g = 0; g < 8; g++) begin : g_group_entry
+    logic       entry_clk;
+    logic [8:0] entry_q;
+
+    clock_gate u_gate (
+      .clk         (pipe_clk),
+      .enable      (stage_valid[2] && stages[2].stream[4:2] == 3'(g)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= write_value;
+      end
+    end
+
+    assign fifo_entry[9*g +: 9] = entry_q;
   end
 
   // The stream number is held instead of the one-hot vector, which would take 32 flops. The
@@ -431,6 +488,8 @@ module tx_engine (
         else $error("tx_engine: data read before write_done of this strobe");
       assert (!running || elapsed <= 6'(DEADLINE))
         else $error("tx_engine: slot not done %0d cycles after the strobe", DEADLINE);
+      assert (!(conn_flight[1] && conn_ready && !load_decode))
+        else $error("tx_engine: connection word returned over one not yet decoded");
     end
   end
 

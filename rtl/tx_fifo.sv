@@ -8,49 +8,60 @@ module tx_fifo #(
   input  logic       write,
   input  logic [8:0] write_entry,
   input  logic [2:0] write_index,
+  input  logic       read_enable,  // stream clock gate open
   input  logic [2:0] read_index,
   output logic [8:0] read_entry
 );
 
-  logic stream_clk;
-
-  clock_gate u_gate (
-    .clk         (clk_group),
-    .enable      (write),
-    .test_enable (test_mode),
-    .gated_clk   (stream_clk)
-  );
-
   // STORAGE
 
-  // Only the output enable bits are reset, so a stream enabled early never drives an unwritten entry
-  logic [DEPTH-1:0] enables;
-  logic [7:0]       bytes [DEPTH];
+  // Each entry has its own gate, so a write clocks only the nine flops it fills. Only the output
+  // enable bit is reset, so a stream enabled early never drives an unwritten entry.
+  logic [8:0] stored [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge stream_clk or negedge rst_n) begin
+    logic       entry_clk;
+    logic       enable_q;
+    logic [7:0] byte_q;
+
+    clock_gate u_gate (
+      .clk         (clk_group),
+      .enable      (write && write_index == 3'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        enables[i] <= 1'b0;
-      end else if (write_index == 3'(i)) begin
-        enables[i] <= write_entry[8];
+        enable_q <= 1'b0;
+      end else begin
+        enable_q <= write_entry[8];
       end
     end
 
-    always_ff @(posedge stream_clk) begin
-      if (write_index == 3'(i)) begin
-        bytes[i] <= write_entry[7:0];
-      end
+    always_ff @(posedge entry_clk) begin
+      byte_q <= write_entry[7:0];
     end
+
+    assign stored[i] = {enable_q, byte_q};
   end
 
   // READ
 
+  // The select is held low while the stream is off, so its multiplexer stays still when the
+  // common read index steps.
+  logic [DEPTH-1:0] read_select;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      read_select[i] = read_enable && read_index == 3'(i);
+    end
+  end
+
   always_comb begin
     read_entry = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (read_index == 3'(i)) begin
-        read_entry = {enables[i], bytes[i]};
-      end
+      read_entry = read_entry | ({9{read_select[i]}} & stored[i]);
     end
   end
 

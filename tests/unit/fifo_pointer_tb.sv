@@ -18,6 +18,7 @@ module fifo_pointer_tb #(
   logic read_valid;
   logic rst_n_clk;
   logic rst_n_c16i;
+  logic test_mode;  // holds the write pointer's clock gate open
 
   always begin
     if (fast_writer) begin
@@ -49,6 +50,7 @@ module fifo_pointer_tb #(
   ) dut (
     .clk           (clk),
     .rst_n_clk     (rst_n_clk),
+    .test_mode     (test_mode),
     .advance_write (advance_write),
     .write_index   (write_index),
     .c16i          (c16i_root),
@@ -265,6 +267,7 @@ module fifo_pointer_tb #(
     c16i_root = 1'b0;
     rst_n_clk = 1'b0;
     rst_n_c16i = 1'b0;
+    test_mode = 1'b0;
     advance_write = 1'b0;
     advance_read = 1'b0;
     errors = 0;
@@ -310,6 +313,15 @@ module fifo_pointer_tb #(
     settle();
     traffic(5000, 90, 40);
     traffic(5000, 100, 100);
+
+    // Gate held open, so only the enable steps the write pointer
+    test_mode = 1'b1;
+    traffic(5000, 20, 60);
+    fast_writer = 1'b1;
+    settle();
+    traffic(5000, 50, 100);
+    test_mode = 1'b0;
+    settle();
 
     if (write_taken < 4 * STATES || read_taken < 4 * STATES) begin
       fail($sformatf("only %0d write and %0d read steps taken", write_taken, read_taken));

@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
+CELL_MODELS = [KIT / "sg13g2_udp.v", KIT / "sg13g2_stdcell.v"]
 SOURCES = [
+    *CELL_MODELS,
+    ROOT / "rtl" / "clock_gate.sv",
     ROOT / "rtl" / "synchronizer.sv",
     ROOT / "rtl" / "fifo_pointer.sv",
     ROOT / "tests" / "unit" / "fifo_pointer_tb.sv",
@@ -14,11 +19,21 @@ SOURCES = [
 DEPTHS = range(2, 9)
 
 
+# The kit's cell models are not lint-clean, so -Wall is kept for the design and the testbench only
+def lint_waivers(build_dir):
+    path = build_dir / "cell_models.vlt"
+    lines = ["`verilator_config"]
+    for model in CELL_MODELS:
+        lines += [f'lint_off -file "{model}"', f'lint_off -rule SPECIFYIGN -file "{model}"']
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
 def run_depth(depth, build_dir, seed):
     model_dir = build_dir / f"depth{depth}"
     compile_command = [
         "verilator", "--binary", "--timing", "--assert", "-Wall",
-        "--timescale", "1ns/1ps", "-j", "4",
+        "--timescale", "1ns/1ps", "-j", "4", str(lint_waivers(build_dir)),
         "--top-module", "fifo_pointer_tb", f"-GDEPTH={depth}",
         "-Mdir", str(model_dir),
         *[str(source) for source in SOURCES],
