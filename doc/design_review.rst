@@ -168,3 +168,33 @@ Second review
      - Bit 0 of output slot ``j`` is launched at edge ``8j + 23`` and sampled at ``8j + 24``, counted from
        the edge that samples FPI. FPO is launched at edge 23.
      - delay_edges (bit-exact edges); reference model tests
+
+Gating change
+=============
+
+The clock gating was reworked after the first power measurement, because the plan's gates did not meet
+the quarter-load target. The change is recorded here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-1
+     - With the plan's gates (root, group and stream gates on C16I, one gate per unit on ``clk``),
+       quarter load spread one stream per group measured 72% of full load on the synthesized netlist.
+       Flops behind a unit gate clocked in every cycle of the unit's busy time, the slot register lanes
+       and byte registers at every C16I edge of their stream, and the FIFO write pointer and SPI bridge
+       on the free clock. A FIFO write moved the data inputs of all 32 FIFOs.
+     - fails a target
+     - Gates per register group below the unit gates: slot register lanes on the stream clocks, byte
+       registers, engine stages and entries, macro pin registers per access and lane, one gate per FIFO
+       entry with one write register per group, the FIFO write pointer, the writer's and the SPI
+       bridge's edge detectors, and the SPI transfer gate. Engine connection reads go back to back when
+       every word ahead holds one stream. Stream-side inputs stay still while a stream is off.
+     - power ratio script on the final netlist (quarter_spread, quarter_grouped, idle); FIFO pointer
+       unit test at every depth from 2 to 8; every testbench run

@@ -120,7 +120,16 @@ pointer reaches the C16I side about 0.6 slot (290 ns) before the serializer load
 
 The engine's 46-cycle budget is set by its worst slot: up to 8 connection reads of 3-cycle latency,
 then up to 32 byte reads at one per cycle, started no earlier than ``write_done``, and 3 cycles of read
-latency before the last FIFO write. Since 46 is below the shortest strobe interval of 47 cycles, the
+latency before the last FIFO write.
+
+A connection read normally waits until the word before it has been taken into the decode stage. Once
+``write_done`` has been seen, a read is also issued while words are still in flight, provided the decode
+stage is empty or on its last stream and every word in flight or arriving holds exactly one applied
+stream. Those words leave the decode stage one per cycle, so the new word is taken in the cycle it
+returns and no returned word is ever overwritten (an assertion checks this). With one output stream per
+group the reads then go back to back and the engine is busy for about 23 cycles of a slot instead of
+33. Groups with more streams are read as before, so the worst slot and its 46-cycle bound are
+unchanged. Since 46 is below the shortest strobe interval of 47 cycles, the
 engine always finishes before the next strobe, and the writer's port A accesses of one strobe never
 overlap the engine's port B reads of another.
 
@@ -229,7 +238,8 @@ Unit                     Domain    Function
                                    slot fields, FPO, C16I-side enables, stream and group gate
                                    enables, root gate enable, ``c16i_busy``
 ``rx_stream`` (32)       c16i      bit delay, shift register, byte register
-``rx_slot``              c16i      256-bit slot register, captured at edge ``8s + 15``
+``rx_slot``              c16i      256-bit slot register, captured at edge ``8s + 15``, one
+                                   lane per stream on that stream's clock
 ``rx_writer``            clk       strobe from the slot toggle, up to eight word writes per slot
                                    into data memory port A, only for groups with an applied
                                    input stream
@@ -238,8 +248,9 @@ Unit                     Domain    Function
 ``connection_memory``    clk       four single-port 1024x64 macros behind wrappers, active and
                                    shadow page selection
 ``tx_engine``            clk       connection reads, entry decode, page choice, byte reads, lane
-                                   select, FIFO writes
-``tx_fifo`` (32)         clk/c16i  staging FIFO of ``FIFO_DEPTH`` 9-bit entries
+                                   select, one FIFO write register per group
+``tx_fifo`` (32)         clk/c16i  staging FIFO of ``FIFO_DEPTH`` 9-bit entries, one clock gate
+                                   per entry
 ``fifo_pointer``         clk/c16i  common Johnson write and read pointers
 ``tx_stream`` (32)       c16i      serializer and per-channel output enable
 ``spi_slave``            sclk      SPI mode 0 shift logic and command holding register
@@ -310,8 +321,12 @@ For each applied output stream ``k`` the engine writes one FIFO entry ``{oe, byt
 BIST
 ----
 
-All eight macros run a March test in parallel on their BIST ports. A start is accepted only when no
-stream is requested or applied, the C16I side is idle and nothing is pending. ``BIST_EN`` rises one
+All eight macros run a March C- test in parallel on their BIST ports (10 operations per address).
+It is followed by a write of an address pattern through port A and a read of it through port B of the
+four data banks, so the functional port B read path is tested as well. That is 12 operations per
+address, 12,288 in all, and the run takes 12,295 CLK cycles from the accepted start to ``BIST_DONE``.
+A start is accepted only when no stream is requested or applied, the C16I side is idle and nothing is
+pending. ``BIST_EN`` rises one
 quiet cycle after the start is accepted and falls one quiet cycle before done. The March data is left
 in the macros, so both connection pages must be reloaded after a BIST. Every ``*_DLY`` pin is tied to 1.
 
@@ -351,6 +366,17 @@ one gate per stream. A quarter load spread one stream per group therefore clocks
 * Root gate enable: OR of all 16 group gate enables. It is also ``c16i_busy``, synchronized into
   ``clk`` for the BIST start check and ``STREAMS_ACTIVE``.
 
+Below the stream gates the registers that load once per slot have gates of their own:
+
+* Each lane of the slot register is clocked from its own stream's gated clock through a gate enabled
+  at the slot edge, so a lane costs nothing while its stream is off and then holds a stale byte.
+* The byte register of each receive stream has a gate enabled at the edge that samples the byte's last
+  bit.
+
+The edge phase (``edge_count[2:0]``) and the slot edge reach each stream ANDed with that stream's gate
+enable, so the bit delay logic and the serializer's load selects of a stream that is off stay still.
+The FIFO read multiplexer of such a stream is held at zero for the same reason.
+
 Insertion delay from the pin, pad included, must be at most 3.5 ns to every stream flop on all four
 sides, with at most 0.6 ns of skew. We allocate it as follows (estimates, to be replaced by the clock
 tree report):
@@ -369,10 +395,28 @@ Total                                    3.2
 CLK gates
 ---------
 
-``clk`` is a free root from the pad to the synchronizers, the writer's strobe detector and the
-register file's boundary logic. The engine, the writer, the register file, the SPI bridge, the BIST and
-the memory wrappers each gate their own storage. FIFO storage has one gate per group of four streams,
-and below it one gate per stream enabled by that stream's FIFO write.
+``clk`` is a free root from the pad to the synchronizers, the reset synchronizer and the register
+file's boundary logic. Every unit gates its own storage, and registers that load in only a few cycles
+of a unit's busy time have gates of their own below the unit gate:
+
+* Receive writer: the strobe edge detector clocks only while the synchronized toggle differs from its
+  copy or a strobe is out. The word and lane registers load per written word, one lane gate per enabled
+  stream.
+* Engine: a gate open from the strobe to ``slot_done`` for the sequencing flops, and below it gates for
+  the slot fields, the connection read state, the decode stage, each of the four decoded entries (loaded
+  only for applied streams), each of the three byte stages, and one FIFO write register per group of
+  four streams.
+* Memory wrappers: the address, data and mask registers at the macro pins load only on an access, the
+  data bank write registers per enabled lane, and the connection macros' read registers per entry that
+  the engine will use.
+* FIFO storage: one gate for all FIFO writes, below it one gate per group of four streams, and below
+  that one gate per entry of each stream, enabled by that stream's write at that entry's index. A write
+  clocks only the nine flops it fills, and its data inputs move only in the four FIFOs of its group.
+* FIFO write pointer: its own gate, enabled by ``slot_done``.
+* SPI bridge: the toggle copies and request pulses clock only while a toggle differs from its copy or a
+  pulse is out, and the held address and data load only on a command.
+* SPI slave: a transfer gate on ``sclk`` enabled while ``cs_n`` is low, so an SCLK left running between
+  transfers clocks nothing.
 
 Every gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable is latched on the low
 phase, so it is timed like a flop D input. Its test enable is tied to ``test_mode``. At least 90% of
@@ -623,7 +667,8 @@ quarter load (8 input streams, 8 output streams, 2,048 connections) at most 40%.
 * A quarter load spread one stream per group keeps all 16 C16I group gates open, all 8 word writes and
   all 8 connection reads per slot, so its fixed share is the largest. The per-stream gates under the
   group gates limit the stream flops and FIFO storage to the 8 enabled streams, and byte reads and
-  FIFO writes fall to a quarter.
+  FIFO writes fall to a quarter. The engine's back-to-back connection reads shorten its busy time to
+  follow the work.
 * A quarter load of two whole groups closes 6 of 8 group gates on each side and writes only 2 words per
   slot.
 
@@ -651,7 +696,8 @@ RTL assertions cover what the testbench cannot reach:
 * ``fifo_pointer``: no FIFO is empty at a load, and the write pointer never advances while full.
 * ``rx_writer``: every word written equals the slot register lanes of that group captured on that
   strobe.
-* ``tx_engine``: ``slot_done`` within 46 cycles of the strobe, and no data read before ``write_done``.
+* ``tx_engine``: ``slot_done`` within 46 cycles of the strobe, no data read before ``write_done``, and
+  no connection word returned over one not yet decoded.
 
 The block's main job is a fixed time-division schedule, not a coherence, ordering or replay protocol,
 so no protocol model is made. The schedule's invariants are checked by the reference model and by these
