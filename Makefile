@@ -1,0 +1,211 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+MAKEFLAGS += --no-builtin-rules
+
+include tools/flow.mk
+include tools/sim.mk
+include tools/checks.mk
+include tools/power.mk
+include scripts/measure/measure.mk
+
+export NUM_CORES ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+STAMPS := build/stamps
+FLOW_WORK := build/flow
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/brookite/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(CURDIR)/$(FLOW_WORK)
+PLACED_DEF := $(FLOW_WORK)/brookite_placed.def
+FINAL_DEF := $(FLOW_WORK)/brookite_final.def
+MODES := func shift bist
+
+# INPUTS BY STAGE
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := constraints/flow.sdc constraints/brookite.sdc constraints/common.sdc
+SYNTH_INPUTS := $(RTL) $(SYNTHESIS_SCRIPT) $(FLOW_SDC) tools/flow.mk
+FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk $(FLOW_SDC) flow/pad_ring.tcl flow/tracks.tcl \
+  flow/routing_layers.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl \
+  flow/pre_floorplan.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl)
+PLACE_INPUTS := flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS := flow/post_cts.tcl
+PLACE_CHECK_INPUTS := flow/check_place.tcl scripts/check_floorplan.py $(wildcard constraints/*.sdc)
+
+# CONTENT HASHES
+
+# A stage's .inputs file is rewritten only when the content of its inputs changes, and its
+# .outputs file only when the content of its results changes, so dates never start a stage.
+define hash_files
+mkdir -p $(STAMPS) && sha256sum $(2) > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.inputs: FORCE
+	@$(call hash_files,$@,$(SYNTH_INPUTS))
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	@$(call hash_files,$@,$(STAMPS)/synth.outputs $(FLOORPLAN_INPUTS))
+
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
+	@$(call hash_files,$@,$(STAMPS)/floorplan.outputs $(PLACE_INPUTS))
+
+$(STAMPS)/place_check.inputs: $(STAMPS)/place.done FORCE
+	@$(call hash_files,$@,$(STAMPS)/place.outputs $(PLACE_CHECK_INPUTS))
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	@$(call hash_files,$@,$(STAMPS)/place.outputs $(CTS_INPUTS))
+
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
+	@$(call hash_files,$@,$(STAMPS)/cts.outputs)
+
+$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
+	@$(call hash_files,$@,$(STAMPS)/route.outputs)
+
+# SYNTHESIS
+
+.PHONY: synth
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	$(call synthesize,$(RTL))
+	$(call hash_files,$(STAMPS)/synth.outputs,$(SYNTH_NETLIST))
+	touch $@
+
+# FLOORPLAN
+
+.PHONY: floorplan
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	$(call hash_files,$(STAMPS)/floorplan.outputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc)
+	touch $@
+
+.PHONY: check-floorplan
+check-floorplan: $(STAMPS)/place.done
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+
+# PLACEMENT
+
+.PHONY: place
+place: $(STAMPS)/place_check.done
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(ORFS) do-place
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$(PLACED_DEF) $(call router,flow/write_def.tcl,$(FLOW_WORK)/write_placed_def.log)
+	$(call hash_files,$(STAMPS)/place.outputs,$(PLACED_DEF) $(RESULTS)/3_place.sdc)
+	touch $@
+
+CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+CHECK_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Every mode and the flow's own constraints are read on the placed layout. A name that
+# matches nothing, an unconstrained endpoint, an illegal macro or an open supply fails.
+$(STAMPS)/place_check.done: $(STAMPS)/place_check.inputs
+	mkdir -p $(FLOW_WORK)/checks
+	status=0; for sdc in constraints/flow.sdc $(MODES:%=constraints/%.sdc); do \
+	  log=$(FLOW_WORK)/checks/place_$$(basename $$sdc .sdc).log; \
+	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" CHECK_DEF=$(PLACED_DEF) CHECK_SDC=$$sdc \
+	    openroad -no_splash -exit flow/check_place.tcl > $$log 2>&1 || status=1; \
+	  if awk '/^CONSTRAINTS BEGIN/{on=1} /^CONSTRAINTS END/{on=0} on && /not found|no valid objects/' $$log | grep .; then \
+	    echo "$$sdc names objects that the layout lacks"; status=1; fi; \
+	  grep -h '^FAIL' $$log || true; \
+	done; \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk || status=1; \
+	exit $$status
+	touch $@
+
+# PLACED TIMING
+
+.PHONY: timing
+timing: $(STAMPS)/place.done
+	REPORT_LIBS="$(CHECK_LIBS)" LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_SDC=constraints/func.sdc \
+	  $(call router,flow/report_timing.tcl,$(FLOW_WORK)/timing_placed.log)
+
+# EARLY SIGN-OFF
+
+.PHONY: early
+early: $(STAMPS)/place.done
+	signoff run signoff/brookite.toml -j 4 --out build/signoff/brookite.early --early $(PLACED_DEF)
+
+# CLOCK TREE, ROUTING AND FINISH
+
+.PHONY: cts route final gds
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final gds: $(STAMPS)/final.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	$(call hash_files,$(STAMPS)/cts.outputs,$(RESULTS)/4_cts.odb)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-route
+	$(call hash_files,$(STAMPS)/route.outputs,$(RESULTS)/5_route.odb)
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(ORFS) do-finish do-gds
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DEF) $(call router,flow/write_def.tcl,$(FLOW_WORK)/write_final_def.log)
+	touch $@
+
+# LAYOUT PICTURE
+
+.PHONY: picture
+picture: $(STAMPS)/place.done
+	mkdir -p doc
+	LAYOUT_DEF=$$(if [ -f $(FINAL_DEF) ]; then echo $(FINAL_DEF); else echo $(PLACED_DEF); fi) \
+	  LAYOUT_LEFS="$(CHECK_LEFS)" LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl
+
+# EQUIVALENCE
+
+.PHONY: equivalence-check
+equivalence-check: $(STAMPS)/place.done
+	$(call equivalence,$(RESULTS)/3_place.odb,$(RTL))
+
+# TESTS
+
+.PHONY: test model-test pointer-test signoff-bench ci
+model-test:
+	python3 -m pytest -q model
+
+pointer-test:
+	python3 tests/unit/run_fifo_pointer.py
+
+signoff-bench:
+	signoff run signoff/brookite.toml -j 4 --only lock,design,bench,mutants --out build/signoff/bench
+
+test: model-test pointer-test signoff-bench
+
+ci: test place equivalence-check early
+
+# SIGN-OFF
+
+# The sign-off command first, then the project's own checks of what it does not measure.
+.PHONY: signoff own-checks
+signoff: $(STAMPS)/final.done
+	signoff run signoff/brookite.toml -j 4
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: scan-shift reset-sim measure
+
+.PHONY: all
+all: final
+
+.PHONY: clean
+clean:
+	rm -rf $(STAMPS) $(FLOW_WORK) $(SYNTH_DIR) $(EQUIVALENCE_DIR)

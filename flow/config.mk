@@ -1,0 +1,80 @@
+export DESIGN_NAME = brookite
+export DESIGN_NICKNAME = brookite
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/flow.mk
+
+# SYNTHESIS
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(SYNTH_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export BROOKITE_SDC = $(SDC_FILE)
+export REMOVE_ABC_BUFFERS = 1
+export DONT_BUFFER_PORTS = 1
+
+# LIBRARIES
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+DATA_BANK = RM_IHPSG13_2P_1024x32_c2_bm_bist
+CONNECTION_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(DATA_BANK).lef \
+                         $(SRAM_DIR)/lef/$(CONNECTION_MACRO).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(DATA_BANK)_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/$(CONNECTION_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(DATA_BANK)_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/$(CONNECTION_MACRO)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(DATA_BANK)_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/$(CONNECTION_MACRO)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(DATA_BANK).gds \
+                        $(SRAM_DIR)/gds/$(CONNECTION_MACRO).gds
+
+export CORNERS = slow fast
+
+# Pads never serve as buffers, and the clock gates are the ones the RTL instantiates.
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# FLOORPLAN
+
+# Core for the macros and the synthesized cells at 52% or less, with the pad ring around it.
+export DIE_AREA = 0 0 3050 3050
+export CORE_AREA = 380.16 381.78 2669.76 2672.46
+
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pad_ring.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+
+export PLACE_DENSITY = 0.60
+# Repair keeps a margin on slew and load, since extraction at the slow corner reads about a
+# tenth more capacitance than the placement estimate.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
+
+# CLOCK TREE
+
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# At 0.1 ns two SRAM data pins still missed hold by 4 ps at the fast corner after extraction.
+export HOLD_SLACK_MARGIN = 0.15
+export TNS_END_PERCENT = 100
+
+# ROUTING AND FINISH
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1
