@@ -89,14 +89,14 @@ module fifo_pointer #(
 
   // CHECKS
 
-  always_ff @(posedge clk or negedge rst_n_clk) begin
+  always @(posedge clk) begin
     if (rst_n_clk && advance_write) begin
       assert (write_pointer != ~read_synced)
         else $error("fifo_pointer: write pointer advanced while the FIFOs are full");
     end
   end
 
-  always_ff @(posedge c16i_root or negedge rst_n_c16i) begin
+  always @(posedge c16i_root) begin
     if (rst_n_c16i && advance_read) begin
       assert (read_pointer != write_synced)
         else $error("fifo_pointer: serializer load while the FIFOs are empty");

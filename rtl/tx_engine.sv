@@ -480,7 +480,7 @@ module tx_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(strobe && running))
         else $error("tx_engine: strobe while the previous slot is still in progress");
