@@ -1,6 +1,6 @@
 // Brookite-TSI chip: the pad ring around the core.
 module brookite #(
-  parameter int FIFO_DEPTH = 4
+  parameter int FIFO_DEPTH = 8
 ) (
   input  wire [31:0] sti,
   input  wire        c16i,

@@ -1,6 +1,6 @@
 // Brookite-TSI core: receive, memories, transmit, control and the c16i clock structure.
 module brookite_core #(
-  parameter int FIFO_DEPTH = 4
+  parameter int FIFO_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        c16i,
