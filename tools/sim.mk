@@ -10,7 +10,6 @@ BENCH_POPPY_FLAGS ?=
 
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_SOURCES ?= tb/brookite_tb.sv
-BENCH_DATA := $(wildcard tests/cases/*.hex)
 BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
