@@ -347,7 +347,9 @@ Pins
 * **ode and a slot boundary.** ``ode`` acts on the pad enables directly, whatever the slot, and does
   not change what the serializers do. Raising it again resumes the stream at the bit then being sent.
 * **rst_n during an SPI transfer.** A command that completes while the CLK domain is in reset is
-  dropped. The master must raise ``cs_n`` and start again after reset.
+  dropped. That domain leaves reset on the second CLK rising edge with ``rst_n`` high, so a command
+  that completes while CLK is stopped after a reset is dropped as well. The master must raise
+  ``cs_n`` and start again after reset.
 * **FPI off the 2,048-edge cadence.** The edge count restarts at 0 on that FPI. Bytes in the output
   frames that overlap the shortened frame are unspecified; output enables still follow the entries and
   the applied enables.

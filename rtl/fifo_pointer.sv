@@ -96,8 +96,19 @@ module fifo_pointer #(
     end
   end
 
+  // A load is checked only once an entry has been seen, so a start between resets is not judged
+  logic checking_read;
+
+  always_ff @(posedge c16i or negedge rst_n_c16i) begin
+    if (!rst_n_c16i) begin
+      checking_read <= 1'b0;
+    end else if (read_valid) begin
+      checking_read <= 1'b1;
+    end
+  end
+
   always @(posedge c16i_root) begin
-    if (rst_n_c16i && advance_read) begin
+    if (rst_n_c16i && checking_read && advance_read) begin
       assert (read_pointer != write_synced)
         else $error("fifo_pointer: serializer load while the FIFOs are empty");
     end

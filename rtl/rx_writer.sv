@@ -218,14 +218,25 @@ module rx_writer (
     end
   end
 
+  // Checks start at the first strobe out of reset. From a random start, flops behind a gate that
+  // stayed closed miss the reset edge and hold their start values until then.
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checking <= 1'b0;
+    else if (strobe)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (write) begin
+    if (rst_n && checking && write) begin
       assert (slot_toggle == toggle_seen
               && (write_data & lanes_written)
                  == (slot_data[32 * write_addr[2:0] +: 32] & lanes_written))
         else $error("rx_writer: word %h differs from the slot register", write_addr);
     end
-    if (detect) begin
+    if (rst_n && checking && detect) begin
       assert (!running)
         else $error("rx_writer: strobe while slot %0d is still being written", strobe_slot);
     end

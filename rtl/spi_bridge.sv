@@ -60,8 +60,30 @@ module spi_bridge (
     write_toggle_copy <= write_toggle_sync;
   end
 
-  assign read_event = rst_n & (read_toggle_sync ^ read_toggle_copy);
-  assign write_event = rst_n & (write_toggle_sync ^ write_toggle_copy);
+  // SETTLE AFTER RESET
+
+  // Toggles are ignored for two edges after the release. With CLK stopped in reset, a command
+  // that completed meanwhile reaches the synchronizer output only on the releasing edges, and its
+  // copy loads one edge later.
+  logic [1:0] settle;
+  logic       settle_clk;
+
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (~settle[1]),
+    .test_enable (test_mode),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n)
+      settle <= '0;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
+  assign read_event = settle[1] & (read_toggle_sync ^ read_toggle_copy);
+  assign write_event = settle[1] & (write_toggle_sync ^ write_toggle_copy);
 
   // REQUEST PULSES
 

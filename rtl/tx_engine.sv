@@ -480,8 +480,19 @@ module tx_engine (
     end
   end
 
+  // Checks start at the first strobe out of reset. From a random start, flops behind a gate that
+  // stayed closed miss the reset edge and hold their start values until then.
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checking <= 1'b0;
+    else if (strobe)
+      checking <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(strobe && running))
         else $error("tx_engine: strobe while the previous slot is still in progress");
       assert (!data_read || go)

@@ -32,7 +32,8 @@ def lint_waivers(build_dir):
 def run_depth(depth, build_dir, seed):
     model_dir = build_dir / f"depth{depth}"
     compile_command = [
-        "verilator", "--binary", "--timing", "--assert", "-Wall",
+        # The assertions read the asynchronous resets as plain conditions, which -Wall reports
+        "verilator", "--binary", "--timing", "--assert", "-Wall", "-Wno-SYNCASYNCNET",
         "--timescale", "1ns/1ps", "-j", "4", str(lint_waivers(build_dir)),
         "--top-module", "fifo_pointer_tb", f"-GDEPTH={depth}",
         "-Mdir", str(model_dir),
