@@ -392,6 +392,8 @@ Stream gate and leaf buffer              0.6
 Total                                    3.2
 =======================================  ===========
 
+The routed layout reaches 3.18 ns with 0.17 ns of skew at the slow corner.
+
 CLK gates
 ---------
 
@@ -421,6 +423,23 @@ of a unit's busy time have gates of their own below the unit gate:
 Every gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable is latched on the low
 phase, so it is timed like a flop D input. Its test enable is tied to ``test_mode``. At least 90% of
 the flops sit behind a gate. The synchronizers and the frame timer are the main ungated flops.
+
+Free trees
+----------
+
+Only the part of a tree in front of the first gates runs at every load, so we keep it short:
+
+* Before the tree is built, every gate and free register on the ``clk`` pad (24 gates, 10
+  synchronizer and reset flops) is placed in one block at their centroid near the core centre, and
+  likewise the C16I root gate, the frame timer and the pointer synchronizers on the ``c16i`` pad. The
+  free tree is then one trunk from the pad and a small block. The wires out to the macros, the FIFOs
+  and the stream flops sit behind the gates.
+* Branches are balanced against each other with small buffers (1x to 8x), aiming at 0.3 ns of
+  skew. The leaves drive at most 8 clock pins.
+
+Placement alone spreads the unit gates over the die beside their sinks. The free ``clk`` tree that
+reached them, and balanced them against the deepest gated leaves, then cost more than half of the
+standard-cell power at idle.
 
 Resets
 ======
@@ -455,8 +474,10 @@ has not yet given the two releasing edges. Each then behaves as follows.
   edge count runs free until the next FPI.
 * **clk in reset.** The register file is at its reset values, so every enable and the page select are
   0 and no swap is pending. Strobes are not taken, since ``rx_writer`` loads its copy of the slot
-  toggle while in reset. A command that completes on SCLK while ``clk`` is in reset is dropped (the
-  bridge also loads its toggle copy in reset), and a read in that time returns 0.
+  toggle while in reset. A command that completes on SCLK while ``clk`` is in reset is dropped, and a
+  read in that time returns 0. The bridge loads its toggle copies in reset and ignores the toggles
+  for two more edges after the release. A toggle that changed while CLK was stopped passes the
+  synchronizer on the two releasing edges and reaches the copy on the next one, so it is dropped too.
 * **sclk in reset.** Only the command toggle is held at 0. The bit counter and shift register are
   cleared by ``cs_n`` high. A transfer that starts in this state loses nothing, because the toggle is
   needed only at the 32nd edge.

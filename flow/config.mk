@@ -56,9 +56,10 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 
 export PLACE_DENSITY = 0.60
-# Repair keeps a margin on slew and load, since extraction at the slow corner reads about a
-# tenth more capacitance than the placement estimate.
-export CAP_MARGIN = 20
+# Repair keeps a margin on slew and load, since extraction at the slow corner reads more
+# capacitance than the placement estimate, up to 45% more on the long nets from the macro pin
+# registers.
+export CAP_MARGIN = 40
 export SLEW_MARGIN = 20
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -66,8 +67,14 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 
 # CLOCK TREE
 
+# The gates and free registers on each clock pad are gathered near their centroid first, so
+# the free tree is one trunk and a small block. Without the 16x cells and inverters the tree
+# builder balances with small buffers, and -max_skew keeps it from trading skew for them. A
+# buffer distance is left to the builder, because 100 um gave a tree twice as deep.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.3 \
+  -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # At 0.1 ns two SRAM data pins still missed hold by 4 ps at the fast corner after extraction.
@@ -76,5 +83,7 @@ export TNS_END_PERCENT = 100
 
 # ROUTING AND FINISH
 
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The wider fill cells carry dummy Activ and GatPoly, which the rows need for the kit's density
+# rules, since the fill added to the GDS stays outside every cell.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKIP_REPORT_METRICS = 1
