@@ -5,6 +5,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
     "rtl/scan_point.sv",
+    "rtl/scan_mux.sv",
     "rtl/pad_in.sv",
     "rtl/pad_tri.sv",
     "rtl/pad_vdd.sv",
@@ -32,16 +33,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "c16i", "period_ns": 61.035, "target_ns": 61.035},
-    {"port": "sclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "c16i",
+      "period_ns": 61.035,
+      "target_ns": 61.035
+    },
+    {
+      "port": "sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "brookite_tb",
-    "files": ["tb/brookite_tb.sv"],
+    "files": [
+      "tb/brookite_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -60,9 +81,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/brookite_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_bytes_per_frame", "claimed": 8192},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_frame",
+    "claimed": 8192
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -515,12 +515,23 @@ module brookite_core #(
 
   // PAD DRIVE
 
+  // The scan outputs pass a kit multiplexer, so synthesis cannot fold the stream data into a
+  // term that test_mode does not reach
+  for (genvar k = 0; k < 8; k++) begin : g_scan_mux
+    scan_mux u_scan_mux (
+      .stream    (tx_data[k]),
+      .scan      (scan_out[k]),
+      .test_mode (test_mode),
+      .y         (sto_data[k])
+    );
+  end
+
+  assign sto_data[31:8] = tx_data[31:8];
+
   // ode low turns off every stream, c16o and fpo pad at once, with no clock
   always_comb begin
-    sto_data = tx_data;
     sto_enable = tx_oe & {32{ode}};
     if (test_mode) begin
-      sto_data[7:0] = scan_out;
       sto_enable[7:0] = 8'hFF;
     end
   end
