@@ -12,8 +12,8 @@ include scripts/measure/measure.mk
 export NUM_CORES ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-STAMPS := build/stamps
-FLOW_WORK := build/flow
+STAMPS ?= build/stamps
+FLOW_WORK ?= build/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/brookite/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(FLOW_WORK)
@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk $(FLOW_SDC) flow/pad_ring.tcl f
   flow/routing_layers.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl \
   flow/pre_floorplan.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS := flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl)
-CTS_INPUTS := flow/post_cts.tcl
+CTS_INPUTS := flow/post_cts.tcl flow/clock_gates.tcl
 PLACE_CHECK_INPUTS := flow/check_place.tcl scripts/check_floorplan.py $(wildcard constraints/*.sdc)
 
 # CONTENT HASHES
@@ -145,7 +145,7 @@ early: $(STAMPS)/place.done
 .PHONY: cts route final gds
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
-final gds: $(STAMPS)/final.done
+final gds: $(STAMPS)/finish.done
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
@@ -160,6 +160,36 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-finish do-gds
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DEF) $(call router,flow/write_def.tcl,$(FLOW_WORK)/write_final_def.log)
+	touch $@
+
+# SEAL RING AND FILL
+
+# The seal ring is added first. The fill is then found in horizontal bands, one run each side by
+# side, and a last run adds the bands' shapes.
+FINISHED_GDS := $(FLOW_WORK)/brookite.gds
+FINISH_DIR := $(FLOW_WORK)/finish
+FILL_BANDS := $(shell seq 0 $$(($(NUM_CORES) - 1)))
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(STAMPS)/finish.inputs: $(STAMPS)/final.done FORCE
+	@$(call hash_files,$@,$(RESULTS)/6_final.gds flow/finish_gds.py)
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs
+	rm -rf $(FINISH_DIR)
+	mkdir -p $(FINISH_DIR)
+	$(KIT_KLAYOUT) -r flow/finish_gds.py -rd input=$(RESULTS)/6_final.gds -rd output=$(FINISH_DIR)/sealed.gds \
+	  > $(FINISH_DIR)/seal.log 2>&1 || { tail -5 $(FINISH_DIR)/seal.log; exit 1; }
+	grep -h '^finish_gds:' $(FINISH_DIR)/seal.log
+	for band in $(FILL_BANDS); do \
+	  $(KIT_KLAYOUT) -r flow/finish_gds.py -rd input=$(FINISH_DIR)/sealed.gds -rd band=$$band \
+	    -rd bands=$(words $(FILL_BANDS)) -rd output=$(FINISH_DIR)/band_$$band.gds > $(FINISH_DIR)/band_$$band.log 2>&1 & \
+	done; wait
+	for band in $(FILL_BANDS); do grep -h '^finish_gds: band' $(FINISH_DIR)/band_$$band.log || \
+	  { tail -5 $(FINISH_DIR)/band_$$band.log; exit 1; }; done
+	$(KIT_KLAYOUT) -r flow/finish_gds.py -rd input=$(FINISH_DIR)/sealed.gds -rd output=$(FINISHED_GDS) \
+	  -rd parts="$(FILL_BANDS:%=$(FINISH_DIR)/band_%.gds)" > $(FINISH_DIR)/finish.log 2>&1 || { tail -5 $(FINISH_DIR)/finish.log; exit 1; }
+	grep -h '^finish_gds:' $(FINISH_DIR)/finish.log
+	grep -q '^finish_gds: wrote' $(FINISH_DIR)/finish.log
 	touch $@
 
 # LAYOUT PICTURE
@@ -197,7 +227,7 @@ ci: test place equivalence-check early
 
 # The sign-off command first, then the project's own checks of what it does not measure.
 .PHONY: signoff own-checks
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/finish.done
 	signoff run signoff/brookite.toml -j 4
 	$(MAKE) --no-print-directory own-checks
 

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/brookite.v"
 def = "build/flow/brookite_final.def"
-gds = "build/flow/results/ihp-sg13g2/brookite/base/6_final.gds"
+gds = "build/flow/brookite.gds"
 
 # PLATFORM
 
@@ -66,8 +66,8 @@ reason = "slot strobe toggle from c16i into the receive writer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_rx_slot.slot_data", "u_core.u_frame_timer.slot_number", "u_core.u_frame_timer.slot_frame", "u_core.u_frame_timer.slot_multiframe"]
-reason = "slot register and slot fields, held for a slot and taken after the strobe toggle is synchronized"
+from = ["u_core.u_rx_slot.g_lane[*].lane_q", "u_core.u_frame_timer.slot_number", "u_core.u_frame_timer.slot_frame", "u_core.u_frame_timer.slot_multiframe"]
+reason = "slot register lanes and slot fields, held for a slot and taken by the receive writer after the strobe toggle is synchronized"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -91,8 +91,13 @@ reason = "FIFO words are written one slot before the c16i side reads them at its
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_frame_timer.c16i_busy*", "u_core.u_frame_timer.root_gate*"]
+from = ["u_core.u_frame_timer.c16i_busy"]
 reason = "C16I busy flag into the register file for the BIST start check"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo_pointer.write_pointer"]
+reason = "shared FIFO write pointer, a Johnson count that changes one bit per step, through two c16i flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -138,3 +143,10 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 mode = "func"
 sources.VDD = [["TopMetal2", 319.08, 1519.995], ["TopMetal2", 2730.88, 1519.995]]
 sources.VSS = [["TopMetal2", 337.08, 1581.655], ["TopMetal2", 2712.88, 1581.655]]
+
+# DECKS
+
+# Over 10,000 cells the kit's extra rules run on one core for over an hour on this die; a
+# release leaves them out at this size too.
+[decks]
+extra_rules = false

@@ -8,7 +8,7 @@ MEASURE_DB ?= $(MEASURE_SIGNOFF)/layout/final.odb
 MEASURE_NETLIST ?= $(MEASURE_SIGNOFF)/layout/final.v
 MEASURE_PARASITICS ?= $(MEASURE_SIGNOFF)/parasitics
 MEASURE_IR ?= $(MEASURE_SIGNOFF)/ir
-MEASURE_GDS ?= build/flow/results/ihp-sg13g2/brookite/base/6_final.gds
+MEASURE_GDS ?= build/flow/brookite.gds
 MEASURE_TOP ?= brookite
 MEASURE_DESIGN_JSON ?= design.json
 MEASURE_CONSTRAINTS ?= constraints
@@ -35,10 +35,10 @@ define measure_run
 endef
 
 .PHONY: measure measure-c16i-insertion measure-tm2-spacing measure-gating-share measure-power-ratios \
-	measure-clock-slew measure-ir-map
+	measure-clock-slew measure-ir-map measure-ode-enable-paths
 
 measure: measure-c16i-insertion measure-tm2-spacing measure-gating-share measure-power-ratios measure-clock-slew \
-	measure-ir-map
+	measure-ir-map measure-ode-enable-paths
 
 # C16I INSERTION AND SKEW
 measure-c16i-insertion:
@@ -49,6 +49,17 @@ measure-c16i-insertion:
 		MEASURE_INPUT_PORTS="$(MEASURE_STREAM_INPUTS)" MEASURE_OUTPUT_PORTS="$(MEASURE_STREAM_OUTPUTS)" \
 		SIGNOFF_MODE=func SIGNOFF_CORNER=$(corner) \
 		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/c16i_insertion.tcl)) \
+	exit $$status
+
+# OUTPUT ENABLE PATHS
+# Held to the functional constraints at the slow corner, where the clock-to-out limit binds.
+measure-ode-enable-paths:
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	$(call measure_run,ode_enable_paths,$(MEASURE_DIR)/ode_enable_paths.log,\
+		MEASURE_CORNER=slow_1p08V_125C MEASURE_DB=$(MEASURE_DB) \
+		MEASURE_SPEF=$(MEASURE_PARASITICS)/slow_1p08V_125C.spef MEASURE_SDC=$(MEASURE_CONSTRAINTS)/func.sdc \
+		MEASURE_LIBS="$(call measure_libs,slow_1p08V_125C)" SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C \
+		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/ode_enable_paths.tcl) \
 	exit $$status
 
 # TOPMETAL2 WIDE-LINE SPACING
