@@ -72,21 +72,36 @@ Two entries named registers that synthesis no longer has (``u_rx_slot.slot_data`
 ``u_frame_timer.root_gate``), and three groups of crossings had no entry. The slot register is now
 listed by its lanes and the FIFO write pointer as a synchroniser. The rest ran from the last flop of
 a scan chain to its stream pad, from ``dout_q[12]`` and ``bit_count[0]`` on one layout and from
-``u_rx_writer.g_lane[2].lane_q[1]`` on the next. The scan output multiplexer of those chains holds a
-consensus term (scan and stream data) that ``test_mode`` does not reach, and the term is redundant
-while ``test_mode`` is low. Because the chain ends follow the stitching, the last entry takes any
-core register into a ``sto`` pad as ``other`` with that reason. The only other crossing into a
-stream pad, from the FIFO words, is taken by its own entry above it.
+``u_rx_writer.g_lane[2].lane_q[1]`` on the next. Synthesis had built the scan output selector with a
+consensus term (scan and stream data) that ``test_mode`` did not reach. Since the selector became one
+kit multiplexer, ``test_mode`` reaches every term, so that crossing has no entry. The layouts here
+were built before that change, and the check has not been run on a layout with it.
 
 Seal ring and fill
 ------------------
 
-``flow/finish_gds.py`` adds the kit's seal ring, flat in the top cell, and fill on Activ and
-Metal1 to Metal5. Activ fill stays 1.5 um outside every cell, and metal fill stays off the pads,
-bond pads and macros. Metal1 fill runs one box per row between the rails. The rows also use the
-wider fill cells now, which carry dummy Activ and GatPoly. Four bands run side by side and take about
-five minutes, the last step a few seconds. TopMetal1 and TopMetal2 get no fill, because they hold
-28% against the 25% minimum, and the TopMetal2 spacing check passes on the finished GDS.
+``flow/finish_gds.py`` adds the kit's seal ring, flat in the top cell, and then fill on Activ and
+Metal1 to Metal5, also in the top cell. Activ fill stays 1.5 um outside every cell, and metal fill
+stays off the pads and bond pads. Metal1 fill runs one box per row between the rails. The rows also
+use the wider fill cells now, which carry dummy Activ and GatPoly. The fill runs in horizontal bands
+side by side, one per core of ``NUM_CORES``. It took 6 minutes in four bands and 16 in two on the
+shared machine, with about 1.5 million boxes. The seal ring is added in a run of its own before
+them, because two runs that load the kit's PCell library at the same moment can miss it.
+TopMetal1 and TopMetal2 get no fill, because they hold 28% against the 25% minimum, and the
+TopMetal2 spacing check passes on the finished GDS.
+
+With the first fill pattern LVS passed (24 of 24 items) and the kit's density rules for Activ,
+GatPoly and Metal1 were met. Metal2 held 30.9% of the die against 35%, and 800 um windows in the
+core held 19% to 25% of Metal2 to Metal5 against 25%, most of them over the macros::
+
+    'M2.j' Global Density Violation ratio_percent : 30.918 limit_percent : 35.000
+    'M5Fil.h' window (1600,1200) - (2400,2000) ratio_percent : 18.877
+
+The metal patterns are now denser (0.6 um from the layer's own shapes, 3 um squares on Metal2 and
+2.5 um on Metal3 to Metal5, with 1 um squares in the gaps), and Metal5 also fills over the macros,
+which end at Metal4. The density run of sign-off was stopped by its time limit on Metal5 after
+16 minutes. The main and extra rule decks had not finished after 45 minutes, so the rest of DRC,
+and the density of the denser pattern, are still unchecked.
 
 Figures
 -------
@@ -94,13 +109,17 @@ Figures
 =========================================  ===============  ===============
 Item                                       Before           After
 =========================================  ===============  ===============
-Hold, fast corner, worst                   -0.057 ns        +0.038 ns
+Hold, fast corner, worst                   -0.057 ns        +0.042 ns
 Hold endpoints missing, fast corner        3                0
 Port skew in shift, worst                  1.713 ns         0.129 ns
 ``cs_n`` to ``miso``, slow corner          0.315 ns         0.315 ns
+Setup, slow corner, worst                  0.315 ns         0.313 ns
 Crossings without an entry                 262              0
-Pad pins over capacitance (slow, typ)      39, 35           42, 38
-Setup, slow corner, worst                  0.315 ns         -0.161 ns
+Pad pins over capacitance                  35               35
+Other pins over capacitance (slow)         4                4
+``ode`` enable paths (own script)          none             34 of 34 met
 =========================================  ===============  ===============
 
-The last two rows are from the layout before the load margin was raised.
+The ``ode`` script fails, as it should, on a copy of the constraints without ``-probe``: every
+``sto`` port then loses its timed path from the enable flop (32 of 34 outputs). Its worst met port
+is ``sto[24]``, 9.77 ns from the C16I edge against 10.5 ns.

@@ -1,6 +1,9 @@
 include = "signoff/brookite.limits.toml"
 design = "design.json"
 
+# The density deck on the filled 3 mm die takes over its default time
+patience = 3
+
 [files]
 synth = "build/synth/brookite.v"
 def = "build/flow/brookite_final.def"
