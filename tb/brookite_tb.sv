@@ -70,6 +70,8 @@ module brookite_tb;
   localparam int BIST_IDLE = 0;
   localparam int BIST_RUNNING = 1;
   localparam int BIST_FINISHED = 2;
+  localparam int BIST_CYCLES = 12295;     // accepted start to BIST_DONE
+  localparam int BIST_MARGIN = 20;        // CLK cycles of crossing on either side
 
   // PINS
 
@@ -178,6 +180,7 @@ module brookite_tb;
   bit          write_refused;
   bit          bist_refused;
   int          bist_state;
+  realtime     bist_start_time;
   bit          fill_started;
   realtime     fill_command_time;
 
@@ -288,6 +291,25 @@ module brookite_tb;
     return 0;
   endfunction
 
+  // BIST TIMING
+
+  // 0: surely running, 1: may be finishing, 2: surely done. The start is taken a few CLK cycles
+  // after the last edge of its command, and a read's value a few cycles after its edge 7.
+  function automatic int bist_phase(realtime when);
+    realtime elapsed;
+    elapsed = when - bist_start_time;
+    if (elapsed < (BIST_CYCLES - BIST_MARGIN) * clk_period)
+      return 0;
+    if (elapsed < (BIST_CYCLES + BIST_MARGIN) * clk_period)
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic void update_bist(realtime when);
+    if (bist_state == BIST_RUNNING && bist_phase(when) == 2)
+      bist_state = BIST_FINISHED;
+  endfunction
+
   // STREAM ACTIVITY SEEN BY STATUS
 
   function automatic void streams_active(output bit value, output bit sure);
@@ -331,6 +353,9 @@ module brookite_tb;
     bit quiet;
     bit active_value;
     bit active_sure;
+    update_bist(when);
+    if (bist_state == BIST_RUNNING && bist_phase(when) != 0)
+      schedule_fail("register write at the end of a BIST run");
     case (address)
       REG_CONTROL: begin
         if (value[8]) begin
@@ -362,6 +387,7 @@ module brookite_tb;
                   && !swap_pending && bist_state != BIST_RUNNING;
           if (quiet) begin
             bist_state = BIST_RUNNING;
+            bist_start_time = when;
             bist_inject = bist_config;
             forget_page(0);
             forget_page(1);
@@ -427,6 +453,7 @@ module brookite_tb;
     bit active_sure;
     value = 16'h0000;
     care = 16'hFFFF;
+    update_bist($realtime);
     case (address)
       REG_ID:
         value = ID_VALUE;
@@ -436,9 +463,9 @@ module brookite_tb;
         state = fill_state($realtime);
         value[STATUS_FILL_BUSY] = state == 1;
         care[STATUS_FILL_BUSY] = state != 2;
-        value[STATUS_BIST_BUSY] = 1'b0;
+        value[STATUS_BIST_BUSY] = bist_state == BIST_RUNNING;
         value[STATUS_BIST_DONE] = bist_state == BIST_FINISHED;
-        if (bist_state == BIST_RUNNING) begin
+        if (bist_state == BIST_RUNNING && bist_phase($realtime) != 0) begin
           care[STATUS_BIST_BUSY] = 1'b0;
           care[STATUS_BIST_DONE] = 1'b0;
         end
@@ -451,7 +478,7 @@ module brookite_tb;
       REG_BIST_RESULT: begin
         if (bist_state == BIST_FINISHED)
           value[7:0] = bist_inject[3] ? ~(8'd1 << bist_inject[2:0]) : 8'hFF;
-        if (bist_state == BIST_RUNNING)
+        if (bist_state == BIST_RUNNING && bist_phase($realtime) != 0)
           care = 16'h0000;
       end
       REG_BIST_CONFIG:
@@ -661,6 +688,12 @@ module brookite_tb;
 
   // OUTPUT CHECKS
 
+  // In test mode sto[7:0] carry the scan outputs, which a stitched netlist takes from the last
+  // flop of each chain, so those pads are not judged against the streams
+  function automatic bit scan_tap(int k);
+    return test_mode && k < 8;
+  endfunction
+
   function automatic void check_streams(string where);
     logic [31:0] seen;
     int kind;
@@ -668,6 +701,8 @@ module brookite_tb;
       return;
     seen = sto;
     for (int k = 0; k < STREAMS; k++) begin
+      if (scan_tap(k))
+        continue;
       kind = ode ? pad_kind[k] : PAD_OFF;
       if (kind == PAD_OFF)
         floating_bits++;
@@ -729,6 +764,8 @@ module brookite_tb;
     if (ode != first_ode || crosscheck || !outputs_judged)
       return;
     for (int k = 0; k < STREAMS; k++) begin
+      if (scan_tap(k))
+        continue;
       kind = ode ? pad_kind[k] : PAD_OFF;
       if (kind == PAD_OFF && seen[k] !== sto_weak[k]) begin
         slot_good[k] = 1'b0;
@@ -894,6 +931,16 @@ module brookite_tb;
     release_edge = edge_number;
     sclk_rises_after_release = 0;
     clk_rises_after_release = 0;
+  endtask
+
+  // SCLK periods with cs_n high, so that the SCLK reset synchronizer releases
+  task automatic pulse_sclk(int count);
+    for (int n = 0; n < count; n++) begin
+      #(SCLK_HALF);
+      sclk = 1'b1;
+      #(SCLK_HALF);
+      sclk = 1'b0;
+    end
   endtask
 
   // SPI MASTER
@@ -1306,7 +1353,8 @@ module brookite_tb;
     int enable_frame;
     int last;
 
-    // every frame is a multiframe here; streams 0 and 4 without delay, 1 and 3 with 7
+    // every frame is a multiframe here; streams 0 and 4 without delay, 1 and 3 with 7, and the
+    // last group without delay
     for (int frame = 0; frame < MAX_FRAMES; frame++)
       mfi_frame[frame] = 1'b1;
     wait (aligned);
@@ -1317,6 +1365,8 @@ module brookite_tb;
     delays[2] = 3'd1;
     delays[3] = 3'd7;
     delays[4] = 3'd0;
+    for (int i = 28; i < STREAMS; i++)
+      delays[i] = 3'd0;
     set_bit_delays(delays);
     set_enables('1, '0);
 
@@ -1347,6 +1397,16 @@ module brookite_tb;
     write_entries(4, 253, block);
     block = {16'h0000, data_entry(2, 8, 1'b0), data_entry(2, 8, 1'b0), data_entry(2, 8, 1'b0)};
     write_entries(5, 8, block);
+
+    // Outputs 0 and 1, the engine's first reads of a slot, take input slot j - 1 of the last
+    // group with minimum delay. That word is the writer's last of the same strobe, so a data read
+    // issued before write_done finds the byte of two frames before.
+    for (int k = 0; k < 2; k++) begin
+      block = {};
+      for (int j = 8; j < 16; j++)
+        block.push_back(data_entry(28 + ((j + k) & 3), j - 1, 1'b0));
+      write_entries(k, 8, block);
+    end
 
     // a bit delay change of an enabled stream is refused, the same value is not a change
     spi_write(REG_BIT_DELAY, {1'b0, delays[3], 1'b0, delays[2], 1'b0, delays[1], 1'b0, 3'd5});
@@ -1654,15 +1714,19 @@ module brookite_tb;
     check_register(REG_STATUS);
     clear_sticky();
 
-    // fail path on one macro; the configuration written during the clean run did not act on it
-    macro = $urandom_range(0, 7);
-    spi_write(REG_BIST_CONFIG, 16'(8 + macro));
-    spi_write(REG_CONTROL, CONTROL_BIST_START);
-    check_register(REG_BIST_RESULT);
-    wait_bist();
-    check_register(REG_BIST_RESULT);
-    check_register(REG_BIST_CONFIG);
-    check_register(REG_STATUS);
+    // fail path on a data bank, then on a connection macro; the configuration written during the
+    // clean run did not act on either
+    for (int run = 0; run < 2; run++) begin
+      macro = run == 0 ? $urandom_range(0, 3) : $urandom_range(4, 7);
+      spi_write(REG_BIST_CONFIG, 16'(8 + macro));
+      spi_write(REG_CONTROL, CONTROL_BIST_START);
+      check_register(REG_BIST_RESULT);
+      check_register(REG_STATUS);
+      wait_bist();
+      check_register(REG_BIST_RESULT);
+      check_register(REG_BIST_CONFIG);
+      check_register(REG_STATUS);
+    end
 
     // both pages are lost, so reload one and run traffic again
     start_traffic('1, 32'h0F00_00F0, ENTRY_OE | 16'($urandom_range(0, 31) << 8) | 16'h00FF, 2'b11,
@@ -1822,6 +1886,35 @@ module brookite_tb;
     check_register(REG_STATUS);
   endtask
 
+  // Capture with every clock running: test_mode holds the reset synchronizer outputs inactive, so
+  // an rst_n pulse must leave the frame timing, FPO and every register as they were
+  task automatic capture_reset();
+    wait (aligned);
+    spi_add_write(REG_FILL_DATA, 16'hC3A5);
+    spi_add_write(REG_FILL_MODE, 16'h0002);
+    spi_add_write(REG_BIST_CONFIG, 16'h000D);
+    spi_add_write(REG_CONN_ADDR, 16'h1234);
+    spi_add_write(REG_BIT_DELAY + 7'd5, 16'h0615);
+    spi_send();
+
+    wait_frame(this_frame(), 200);
+    test_mode = 1'b1;
+    wait_edge(edge_number + 16);
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+
+    // SCLK runs a few periods, so that its synchronizer has released before test_mode falls
+    #(100.0);
+    pulse_sclk(3);
+    wait_edge(edge_number + 100);
+    test_mode = 1'b0;
+
+    // cs_n high clears the SPI bit counter only from here on, so it gets its high time again
+    #(spi_high);
+    check_all_registers();
+  endtask
+
   // In test mode sto[k] follows sti[k] for k < 8, directly in the RTL and through scan chain k in
   // a stitched netlist. Every clock shifts at 20 MHz with scan_en high, and each path must repeat
   // its input after one fixed number of shifts.
@@ -1834,7 +1927,7 @@ module brookite_tb;
     logic [31:0] seen;
     int delay;
 
-    wait (aligned);
+    capture_reset();
     stop_clocks();
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -1933,6 +2026,7 @@ module brookite_tb;
     spi_requests = 0;
     spi_served = 0;
     bist_state = BIST_IDLE;
+    bist_start_time = 0.0;
     for (int frame = 0; frame < MAX_FRAMES; frame++)
       mfi_frame[frame] = 1'b0;
     for (int index = 0; index <= MAX_FRAMES; index++) begin
@@ -1992,8 +2086,9 @@ module brookite_tb;
 
     // Reset twice from a random start. A synchronized reset that starts low has no falling edge,
     // so flops behind a closed clock gate would keep their start values in simulation; the first
-    // pulse releases every synchronizer and the second one reaches every flop. cs_n gets a rising
-    // edge for the same reason, to clear the SPI bit counter and shift register.
+    // pulse releases every synchronizer and the second one reaches every flop. SCLK runs a few
+    // periods with cs_n high in between, since its synchronizer releases only on its own edges.
+    // cs_n gets a rising edge for the same reason, to clear the SPI bit counter and shift register.
     outputs_judged = 1'b0;
     rst_n = 1'b1;
     cs_n = 1'b0;
@@ -2012,7 +2107,8 @@ module brookite_tb;
 
     #(RESET_LENGTH);
     rst_n = 1'b1;
-    #(250.0);
+    pulse_sclk(3);
+    #(100.0);
     rst_n = 1'b0;
     #(1.0);
     outputs_judged = 1'b1;
