@@ -217,7 +217,7 @@ pointer-test:
 	python3 tests/unit/run_fifo_pointer.py
 
 signoff-bench:
-	signoff run signoff/brookite.toml -j 4 --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/brookite.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 test: model-test pointer-test signoff-bench
 

@@ -76,11 +76,3 @@ set_false_path -hold -from [get_clocks sclk] -to [get_clocks clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sclk]
 # Held or synchronized crossing data has no hold relation to the other clock.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sclk]
-
-# SCAN PATHS
-
-# Synthesis may build a scan output multiplexer with a consensus term that test_mode does not
-# reach, so case analysis leaves a false path from the scan points to the stream outputs.
-# The scan outputs are used only in shift, where the shift mode times them.
-set scan_point_outputs [get_pins -of_objects [get_cells *scan_point*] -filter "direction == output"]
-set_false_path -through $scan_point_outputs
