@@ -43,13 +43,15 @@ module spi_bridge (
   logic write_event;
   logic register_read;
   logic event_clk;
+  logic [1:0] settle;
 
-  // The copies and request pulses clock only while a toggle is seen or a pulse is out, so between
-  // commands only the synchronizers see the free clk.
+  // The copies and request pulses clock only while settling, while a toggle is seen or while a
+  // pulse is out, so between commands only the synchronizers see the free clk. The gate is held
+  // open until settled because an enable from the unreset copies alone can keep them unknown.
   clock_gate u_event_gate (
     .clk         (clk),
-    .enable      ((read_toggle_sync ^ read_toggle_copy) | (write_toggle_sync ^ write_toggle_copy) |
-                  register_read | register_write),
+    .enable      (~settle[1] | (read_toggle_sync ^ read_toggle_copy) |
+                  (write_toggle_sync ^ write_toggle_copy) | register_read | register_write),
     .test_enable (test_mode),
     .gated_clk   (event_clk)
   );
@@ -65,7 +67,6 @@ module spi_bridge (
   // Toggles are ignored for two edges after the release. With CLK stopped in reset, a command
   // that completed meanwhile reaches the synchronizer output only on the releasing edges, and its
   // copy loads one edge later.
-  logic [1:0] settle;
   logic       settle_clk;
 
   clock_gate u_settle_gate (
