@@ -10,7 +10,8 @@ POWER_KIT_MODELS ?= \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	tests/cases/bondpad_70x70.v
 
 power_from_ticks = $(shell echo $$(( $(POWER_FROM_NS) * $(POWER_TICKS_PER_NS) )))
 power_to_ticks = $(shell echo $$(( $(POWER_TO_NS) * $(POWER_TICKS_PER_NS) )))
