@@ -8,8 +8,8 @@ data memory, and builds 32 output streams by reading, for each output slot, a 16
 then the byte that the entry names. A line card uses it as a grooming switch between framer-mappers and
 T1/E1 framers, for single DS0s, Nx64 bundles and byte-synchronous VT1.5s.
 
-The chip is built flat on IHP SG13G2 with a 94-pad ring, eight SRAM macros and about 31,000 standard
-cells. The core runs at 100 MHz (``clk``). What the ports and registers do is given exactly in the
+The chip is built flat on IHP SG13G2 with a 94-pad ring, eight SRAM macros and about 14,700 standard
+cells after synthesis (planned at 31,000, corrected below). The core runs at 100 MHz (``clk``). What the ports and registers do is given exactly in the
 Brookite-TSI interface document. This document covers the structure, the frame schedule, clocks, resets,
 test, floorplan and the budgets behind them.
 
@@ -220,6 +220,12 @@ set after the first synthesis to bring the cell count nearest 31,000. One entry 
 their read multiplexers, about 600 cells, so the depth moves the count by only about 3,500 over its
 range. If the count is still far from 31,000, the planned size is corrected here with the synthesis
 figures and no logic is added or removed to reach a number.
+
+The first full synthesis gave 14,287 cells at depth 4; after the gating work the RTL gives 12,122
+cells at depth 4 and 14,742 at depth 8. Depth 8 is therefore set, and the planned size is corrected to
+about 14,700 cells after synthesis (14,648 in the last layout run, 25,082 placed cells with scan, clock
+tree, repair and antenna cells). The die stays at 3.05 mm, which the specification's 52% utilization
+sets with the macros (51.0% measured).
 
 The pointers are Johnson (twisted ring) counters of ``FIFO_DEPTH`` bits: a sequence of length
 ``2 * FIFO_DEPTH`` in which exactly one bit changes per step, at every legal depth. Each is synchronized
