@@ -107,3 +107,9 @@ density = true
 [[goal]]
 figure = "bench_bytes_per_frame"
 min = 8192
+
+# OUTLINE
+# 3,050 um square die, from 52% core utilization with the frozen design's cells and eight macros
+[[goal]]
+figure = "die_area_um2"
+max = 9302500
