@@ -21,6 +21,8 @@ PLACED_DEF := $(FLOW_WORK)/brookite_placed.def
 FINAL_DEF := $(FLOW_WORK)/brookite_final.def
 MODES := func shift bist
 
+include flow/handoff.mk
+include scripts/pinout.mk
 # INPUTS BY STAGE
 
 RTL := $(sort $(wildcard rtl/*.sv))

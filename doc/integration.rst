@@ -26,6 +26,9 @@ Every side has one core supply pair (1.2 V) and one I/O supply pair (3.3 V). All
 all eight I/O pads must be connected, because the IR-drop budget assumes the core is fed from all
 four sides.
 
+Every pad, with its order on the side, pad cell, direction and bond pad centre, is listed in the
+Brookite-TSI pinout document, which is generated from the final layout.
+
 Board
 =====
 
@@ -80,18 +83,53 @@ is disabled.
 Hand-off views
 ==============
 
-The Makefile builds these from a clean checkout:
+``make handoff`` writes the views of the final layout into ``build/handoff`` (``HANDOFF=DIR`` puts them
+elsewhere). It runs again when the final database, the finished GDS, the constraints or its own scripts
+change, and it fails if any view is missing or empty.
 
-========================  ===================================================================
-View                      Content
-========================  ===================================================================
-GDS                       full chip with pad ring, seal ring and fill
-LEF                       abstract of the chip for the package and board tools
-Liberty                   timing of the chip at each corner (slow, typical, fast)
-Netlist                   final routed netlist, with the pad ring and macros as instances
-SPEF                      extracted parasitics of the final layout, per corner
-SDC                       constraints of each mode (func, shift, bist)
-========================  ===================================================================
+===================================  ===============================================  ==============  ======
+File                                 Use                                              Corner          Mode
+===================================  ===============================================  ==============  ======
+``brookite.gds``                     mask data, with pad ring, seal ring and fill     any             any
+``brookite.lef``                     abstract for the package and board tools, each   any             any
+                                     bond pad a 70 um pin, obstructions on Metal1 to
+                                     TopMetal2
+``brookite.v``                       routed netlist for gate-level simulation and     any             any
+                                     timing, with pads and SRAMs as instances
+``brookite_supplies.v``              the same netlist with VDD, VSS, IOVDD and IOVSS  any             any
+                                     connected, for LVS and power checks
+``brookite_slow_1p08V_125C.lib``     timing model of the chip at its pins             slow, 1.08 V,   func
+                                                                                      125 C
+``brookite_typ_1p20V_25C.lib``       timing model of the chip at its pins             typical,        func
+                                                                                      1.2 V, 25 C
+``brookite_fast_1p32V_m40C.lib``     timing model of the chip at its pins             fast, 1.32 V,   func
+                                                                                      -40 C
+``brookite_<corner>.spef``           parasitics of every signal net, to time the      one file per    any
+                                     netlist with                                     corner above
+``brookite_<mode>.sdc``              constraints as the final layout reads them       any             func,
+                                                                                                      shift,
+                                                                                                      bist
+===================================  ===============================================  ==============  ======
+
+Notes on the views:
+
+* Each timing model is written in a session of its own, with only its corner's Liberty read for the
+  standard cells, pads and both SRAMs. With the slow and fast corners loaded together, the fast
+  model took the slow corner's minimum clock periods. The kit has fast SRAM models at -55 C only, and
+  the fast model uses those.
+* The models hold the delays of the layout without the 5% derates of the constraints. Their output
+  tables end at 10 pF in all, pad pin included, so the rated 10 pF board load lies just past them, as
+  the open sign-off item on pad pin load says. The outputs also keep the pad's own
+  ``max_capacitance`` (2.2 pF at the slow corner), which the rated load exceeds by design.
+* A model leaves out the exceptions that end at pins inside the chip, among them the ``ode`` bound to
+  the pad enables, so the ``ode`` arcs carry the plain delay to the output pins.
+* The kit's extraction rules hold a single process model, so the three SPEF files come from one
+  extraction and are the same. Each is named for the corner whose Liberty it goes with.
+* Each SDC file is a mode read on the final layout and written back, with the clocks propagated
+  through their trees and every collection given by instance name. The func and bist sources differ
+  only in comments, so their files are the same.
+* Both netlists leave out the bond pads, pad fillers, corners and core fill, which carry no logic. The
+  kit's standard-cell Liberty has no supply pins, so a timer reads ``brookite.v``.
 
 Figures from the SRAM Liberty models (macro access, setup and hold) are estimates, and timing that rests
 on them carries that caveat.
