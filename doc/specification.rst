@@ -686,7 +686,8 @@ Power
 -----
 
 Standard-cell power at idle (clocks running, no stream enabled) must be at most 15% of full load, and at
-quarter load (8 input streams, 8 output streams, 2,048 connections) at most 40%.
+quarter load (8 input streams, 8 output streams, 2,048 connections) at most 40%. The limits hold at the
+slow corner (1.08 V, 125 C), with the final layout's parasitics and each testbench run's own activity.
 
 * At idle the only switching is the free ``clk`` and C16I roots, the synchronizers, the frame timer and
   the register file's boundary logic. With at least 90% of flops gated and no memory access, the idle

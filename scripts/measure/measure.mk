@@ -14,7 +14,11 @@ MEASURE_DESIGN_JSON ?= design.json
 MEASURE_CONSTRAINTS ?= constraints
 MEASURE_MODES ?= func shift bist
 MEASURE_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-MEASURE_POWER_CORNER ?= typ_1p20V_25C
+MEASURE_POWER_DIR ?= $(MEASURE_DIR)/power
+MEASURE_POWER_TESTS ?= workload quarter_spread quarter_grouped idle
+MEASURE_POWER_CORNERS ?= slow_1p08V_125C typ_1p20V_25C
+MEASURE_POWER_LIMIT_CORNER ?= slow_1p08V_125C
+MEASURE_POWER_THREADS ?= 2
 MEASURE_STREAM_INPUTS ?= sti[*] fpi mfi
 MEASURE_STREAM_OUTPUTS ?= sto[*] fpo
 
@@ -34,10 +38,10 @@ define measure_run
 	$(3) > $(2) 2>&1 || status=1; grep -h '^$(1):' $(2) || { tail -5 $(2); status=1; };
 endef
 
-.PHONY: measure measure-c16i-insertion measure-tm2-spacing measure-gating-share measure-power-ratios \
+.PHONY: measure measure-feed-points measure-c16i-insertion measure-tm2-spacing measure-gating-share power-reports measure-power-ratios \
 	measure-clock-slew measure-ir-map measure-ode-enable-paths
 
-measure: measure-c16i-insertion measure-tm2-spacing measure-gating-share measure-power-ratios measure-clock-slew \
+measure: measure-feed-points measure-c16i-insertion measure-tm2-spacing measure-gating-share measure-power-ratios measure-clock-slew \
 	measure-ir-map measure-ode-enable-paths
 
 # C16I INSERTION AND SKEW
@@ -62,6 +66,23 @@ measure-ode-enable-paths:
 		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/ode_enable_paths.tcl) \
 	exit $$status
 
+# CORE SUPPLY FEEDS
+# The final layout's straps from the core supply pads to the ring, against the sign-off sources.
+MEASURE_DEF ?= $(MEASURE_SIGNOFF)/layout/final.def
+MEASURE_CONFIG ?= signoff/brookite.toml
+MEASURE_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+	$(MEASURE_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+	$(MEASURE_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+measure-feed-points:
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	$(call measure_run,feed_points,$(MEASURE_DIR)/feed_points.log,\
+		$(MEASURE_OPENROAD) -python -exit scripts/measure/feed_points.py --def $(MEASURE_DEF) \
+		--config $(MEASURE_CONFIG) --lef $(MEASURE_LEFS)) \
+	exit $$status
+
 # TOPMETAL2 WIDE-LINE SPACING
 measure-tm2-spacing:
 	@mkdir -p $(MEASURE_DIR); status=0; \
@@ -78,14 +99,33 @@ measure-gating-share:
 		$(MEASURE_STA) -no_init -no_splash -exit scripts/measure/gating_share.tcl) \
 	exit $$status
 
+# POWER REPORTS
+# One activity run per testbench run, on the layout netlist. Only the timer runs per corner.
+power-reports:
+	@mkdir -p $(MEASURE_POWER_DIR)/activity $(MEASURE_POWER_CORNERS:%=$(MEASURE_POWER_DIR)/%); status=0; \
+	$(foreach test,$(MEASURE_POWER_TESTS),$(call measure_run,power_activity,$(MEASURE_POWER_DIR)/activity/$(test).log,\
+		$(MEASURE_PYTHON) scripts/measure/power_activity.py --test $(test) --netlist $(MEASURE_NETLIST) \
+		--design-json $(MEASURE_DESIGN_JSON) --out $(MEASURE_POWER_DIR)/activity \
+		--threads $(MEASURE_POWER_THREADS) --make $(MAKE) --power-mk tools/power.mk)) \
+	$(foreach corner,$(MEASURE_POWER_CORNERS),$(foreach test,$(MEASURE_POWER_TESTS),\
+		$(call measure_run,power_report,$(MEASURE_POWER_DIR)/$(corner)/$(test).log,\
+		MEASURE_TEST=$(test) MEASURE_CORNER=$(corner) MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_TOP=$(MEASURE_TOP) \
+		MEASURE_SPEF=$(MEASURE_PARASITICS)/$(corner).spef MEASURE_SDC=$(MEASURE_CONSTRAINTS)/func.sdc \
+		MEASURE_LIBS="$(call measure_libs,$(corner))" MEASURE_ACTIVITY=$(MEASURE_POWER_DIR)/activity/$(test).saif \
+		MEASURE_WINDOW=$(MEASURE_POWER_DIR)/activity/$(test).window \
+		MEASURE_REPORT=$(MEASURE_POWER_DIR)/$(corner)/$(test).rpt \
+		$(MEASURE_STA) -threads $(MEASURE_POWER_THREADS) -no_init -no_splash -exit scripts/measure/power_report.tcl))) \
+	exit $$status
+
 # POWER RATIOS AND IDLE MEMORY ACCESS
-measure-power-ratios:
-	@mkdir -p $(MEASURE_DIR)/power; status=0; \
-	$(call measure_run,power_ratios,$(MEASURE_DIR)/power_ratios.log,\
-		$(MEASURE_PYTHON) scripts/measure/power_ratios.py --design-json $(MEASURE_DESIGN_JSON) \
-		--netlist $(MEASURE_NETLIST) --top $(MEASURE_TOP) --libs $(call measure_libs,$(MEASURE_POWER_CORNER)) \
-		--spef $(MEASURE_PARASITICS)/$(MEASURE_POWER_CORNER).spef --sdc $(MEASURE_CONSTRAINTS)/func.sdc \
-		--out $(MEASURE_DIR)/power --make $(MAKE) --power-mk tools/power.mk --timer $(MEASURE_STA)) \
+# The limits are held at MEASURE_POWER_LIMIT_CORNER and the other corners are listed beside it.
+# Reports already made are checked again, without new runs, by make measure-power-ratios -o power-reports.
+measure-power-ratios: power-reports
+	@mkdir -p $(MEASURE_POWER_DIR); status=0; \
+	$(call measure_run,power_ratios,$(MEASURE_POWER_DIR)/power_ratios.log,\
+		$(MEASURE_PYTHON) scripts/measure/power_ratios.py --reports $(MEASURE_POWER_DIR) \
+		--corners $(MEASURE_POWER_CORNERS) --limit-corner $(MEASURE_POWER_LIMIT_CORNER) \
+		--netlist $(MEASURE_NETLIST) --parasitics $(MEASURE_PARASITICS)) \
 	exit $$status
 
 # CLOCK-PATH SLEW
@@ -100,9 +140,23 @@ measure-clock-slew:
 		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/clock_slew.tcl))) \
 	exit $$status
 
-# IR DROP MAPS
+# IR DROP MAP
+# Sign-off's drop is scaled to 1.25 times full load by the full-load power report at sign-off's power corner.
+MEASURE_IR_CONFIG ?= signoff/brookite.toml
+MEASURE_IR_CORNER ?= typ_1p20V_25C
+MEASURE_IR_FULL_LOAD ?= $(MEASURE_POWER_DIR)/$(MEASURE_IR_CORNER)/workload.rpt
+MEASURE_IR_MAP ?= $(MEASURE_DIR)/ir_map.png
+MEASURE_PAD_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+IR_MAP_PICTURE ?= doc/ir_map.png
+
 measure-ir-map:
 	@mkdir -p $(MEASURE_DIR); status=0; \
 	$(call measure_run,ir_map,$(MEASURE_DIR)/ir_map.log,\
-		$(MEASURE_PYTHON) scripts/measure/ir_map.py --ir $(MEASURE_IR) --out $(MEASURE_DIR)/ir_map) \
+		$(MEASURE_PYTHON) scripts/measure/ir_map.py --ir $(MEASURE_IR) --config $(MEASURE_IR_CONFIG) \
+		--lef $(MEASURE_PAD_LEFS) --full-load $(MEASURE_IR_FULL_LOAD) --out $(MEASURE_IR_MAP)) \
 	exit $$status
+
+.PHONY: ir-map
+ir-map:
+	@$(MAKE) --no-print-directory power-reports MEASURE_POWER_TESTS=workload MEASURE_POWER_CORNERS=$(MEASURE_IR_CORNER)
+	@$(MAKE) --no-print-directory measure-ir-map MEASURE_IR_MAP=$(IR_MAP_PICTURE)

@@ -1,232 +1,180 @@
 #!/usr/bin/env python3
 import argparse
-import json
-import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-HERE = Path(__file__).resolve().parent
 IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
-TICKS_PER_NS = 1000  # the netlist run's time precision, 1 ps
+NUMBER = r"-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?"
+SINGLE = {
+    "test": r"(\S+)",
+    "corner": r"(\S+)",
+    "netlist": r"(\S+)",
+    "parasitics": r"(\S+)",
+    "activity": r"(\S+)",
+    "window_ns": r"(\d+) (\d+)",
+    "pins_annotated": r"(\d+) (\d+)",
+    "clock_mw": f"({NUMBER})",
+    "sequential_mw": f"({NUMBER})",
+    "combinational_mw": f"({NUMBER})",
+    "leakage_mw": f"({NUMBER})",
+    "standard_cells_mw": f"({NUMBER})",
+    "macro_mw": f"({NUMBER})",
+    "pad_mw": f"({NUMBER})",
+    "memory_enables": r"(\d+) accessed (\d+)",
+}
+REPEATED = {
+    "liberty": r"(\S+)",
+    "memory": rf"(\S+) (idle|accessed) ({NUMBER}) ({NUMBER}) (\d+)",
+}
+PARTS = ["clock_mw", "sequential_mw", "combinational_mw", "leakage_mw"]
 
 
-class CannotRun(Exception):
+class BadReport(Exception):
     pass
 
 
-def figures(log):
-    found = {}
-    for line in log.read_text(errors="replace").splitlines():
-        match = re.match(r"\s*FIGURE\s+(\S+)\s+(-?[0-9.eE+-]+)\s*$", line)
-        if match:
-            found[match.group(1)] = float(match.group(2))
-    return found
+def read_report(path, test, corner, netlist, spef):
+    if not path.is_file():
+        raise BadReport(f"missing report {path}")
+    fields = {}
+    memories = []
+    lines = path.read_text(errors="replace").splitlines()
+    if not lines or lines[-1] != "end":
+        raise BadReport(f"{path} does not end with its end line, so it is cut short")
+    for number, line in enumerate(lines[:-1], start=1):
+        key, _, rest = line.partition(" ")
+        pattern = SINGLE.get(key) or REPEATED.get(key)
+        match = re.fullmatch(pattern, rest) if pattern else None
+        if not match:
+            raise BadReport(f"{path}:{number} cannot be parsed: '{line}'")
+        if key in SINGLE:
+            if key in fields:
+                raise BadReport(f"{path}:{number} gives {key} twice")
+            fields[key] = match.groups()
+        elif key == "memory":
+            memories.append(match.groups())
+    missing = [key for key in SINGLE if key not in fields]
+    if missing:
+        raise BadReport(f"{path} gives no {', '.join(missing)}")
+
+    # REPORT AGAINST ITS RUN
+    if fields["test"][0] != test or fields["corner"][0] != corner:
+        raise BadReport(f"{path} reports {fields['test'][0]} at {fields['corner'][0]}, not {test} at {corner}")
+    if fields["netlist"][0] != netlist or fields["parasitics"][0] != spef:
+        raise BadReport(f"{path} was made from {fields['netlist'][0]} and {fields['parasitics'][0]},"
+                        f" not {netlist} and {spef}")
+    power = {key: float(fields[key][0]) for key in PARTS + ["standard_cells_mw", "macro_mw", "pad_mw"]}
+    if abs(sum(power[key] for key in PARTS) - power["standard_cells_mw"]) > 1e-5:
+        raise BadReport(f"{path} gives a standard-cell total that is not the sum of its parts")
+    enables, accessed = (int(value) for value in fields["memory_enables"])
+    if enables == 0 or enables != len(memories) or accessed != sum(state == "accessed" for _, state, *_ in memories):
+        raise BadReport(f"{path} lists {len(memories)} memory enables against its count of {enables}")
+    power["accessed"] = [name for name, state, *_ in memories if state == "accessed"]
+    return power
 
 
-def window(log, start_name, end_name):
-    found = figures(log)
-    if not start_name:
-        starts = [name for name in found if name.endswith("start_ns")]
-        if len(starts) != 1:
-            raise CannotRun(f"{log} gives {len(starts)} FIGURE lines ending in start_ns; name the window's figures")
-        start_name = starts[0]
-    if not end_name:
-        ends = [name for name in found if name.endswith("end_ns")]
-        if len(ends) != 1:
-            raise CannotRun(f"{log} gives {len(ends)} FIGURE lines ending in end_ns; name the window's figures")
-        end_name = ends[0]
-    if start_name not in found or end_name not in found:
-        raise CannotRun(f"{log} gives no FIGURE {start_name} and {end_name}")
-    start, end = found[start_name], found[end_name]
-    if not start.is_integer() or not end.is_integer() or end <= start:
-        raise CannotRun(f"{log} gives the window {start} to {end} ns, which is not a whole, rising pair of ns")
-    return start_name, int(start), int(end)
-
-
-def passed(log):
-    lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
-    return bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
-
-
-def faults(log):
-    return [line for line in log.read_text(errors="replace").splitlines()
-            if re.search(r"BENCH FAIL|^\s*%?(error|fatal)\b|assertion\s+(failed|violat)", line, re.IGNORECASE)]
-
-
-# Time of the last step before the simulator's stop, from the ended line of its status file
-def stop_time_ns(status_file):
-    if not status_file.is_file():
-        return None
-    for line in status_file.read_text(errors="replace").splitlines():
-        match = re.match(r"\s*timeout\s+(\d+)\s*$", line)
-        if match:
-            return int(match.group(1)) / TICKS_PER_NS
-    return None
-
-
-def make(arguments, target, variables):
-    command = [arguments.make, "-s", "-f", arguments.power_mk, target] + [f"{key}={value}" for key, value in variables.items()]
-    result = subprocess.run(command)
-    return result.returncode
-
-
-def bench_settings(design_json):
-    design = json.loads(Path(design_json).read_text())
-    bench = design["bench"]
-    flags = [f"-I{path}" for path in design.get("inc") or []] + [f"-I{path}" for path in bench.get("inc") or []]
-    for name, value in {**(design.get("defines") or {}), **(bench.get("defines") or {})}.items():
-        flags.append(f"-D{name}" if value is None else f"-D{name}={value}")
-    period = design["clocks"][0]["period_ns"]
-    return {
-        "rtl": design["files"],
-        "bench": bench["files"],
-        "top": bench["top"],
-        "flags": flags,
-        "plusargs": bench.get("plusargs") or [],
-        "period": period,
-    }
-
-
-def plusargs_for(settings, test):
-    for entry in settings["plusargs"]:
-        if f"+test={test}" in entry.split():
-            return f"{entry} +period_ns={settings['period']:g}"
-    raise CannotRun(f"the bench has no run +test={test}")
-
-
-def measure_test(arguments, settings, test, check_memory):
-    folder = Path(arguments.out)
-    plusargs = plusargs_for(settings, test)
-    common = {
-        "POWER_FLAGS": " ".join(settings["flags"]),
-        "POWER_BENCH": " ".join(settings["bench"]),
-        "POWER_BENCH_TOP": settings["top"],
-        "POWER_PLUSARGS": plusargs,
-    }
-
-    # WINDOW FROM THE RTL RUN
-    rtl_log = folder / f"{test}.rtl.log"
-    status = make(arguments, "power-window", common | {"POWER_RTL": " ".join(settings["rtl"]), "POWER_LOG": rtl_log})
-    if status or not passed(rtl_log):
-        raise CannotRun(f"the RTL run of {test} did not pass; see {rtl_log}")
-    start_name, start, end = window(rtl_log, arguments.from_figure, arguments.to_figure)
-    print(f"power_ratios: {test} window {start} to {end} ns ({start_name} and its end, from the RTL run)")
-
-    # ACTIVITY FROM THE NETLIST RUN
-    # The netlist run is stopped at the window's end, before the bench prints its figures, so
-    # its window is the RTL run's, and the status file must show the stop at that end.
-    activity = folder / f"{test}.saif"
-    netlist_log = folder / f"{test}.netlist.log"
-    status_file = folder / f"{test}.status"
-    status = make(arguments, "power-activity", common | {
-        "POWER_NETLIST": arguments.netlist, "POWER_SCOPE": f"{settings['top']}.dut", "POWER_FROM_NS": start,
-        "POWER_TO_NS": end, "POWER_ACTIVITY": activity, "POWER_STATUS": status_file,
-        "POWER_LOG": netlist_log})
-    if status or not activity.is_file():
-        raise CannotRun(f"the netlist run of {test} gave no activity; see {netlist_log}")
-    trouble = faults(netlist_log)
-    if trouble:
-        raise CannotRun(f"the netlist run of {test} reports '{trouble[0].strip()}'; see {netlist_log}")
-    stopped = stop_time_ns(status_file)
-    if stopped is None or not end - settings["period"] <= stopped <= end:
-        raise CannotRun(f"the netlist run of {test} ended at {stopped} ns, not at the window's end {end} ns;"
-                        f" see {status_file}")
-
-    # POWER
-    environment = os.environ | {
-        "MEASURE_TEST": test, "MEASURE_LIBS": " ".join(arguments.libs), "MEASURE_NETLIST": arguments.netlist,
-        "MEASURE_TOP": arguments.top, "MEASURE_SDC": arguments.sdc, "MEASURE_SPEF": arguments.spef or "",
-        "MEASURE_ACTIVITY": str(activity), "MEASURE_SCOPE": f"{settings['top']}/dut",
-        "MEASURE_FROM_NS": str(start), "MEASURE_TO_NS": str(end),
-    }
-    report = folder / f"{test}.power.log"
-    with open(report, "w") as stream:
-        result = subprocess.run([arguments.timer, "-no_init", "-no_splash", "-exit", str(HERE / "power_report.tcl")],
-                                env=environment, stdout=stream, stderr=subprocess.STDOUT)
-    text = report.read_text(errors="replace")
-    for line in text.splitlines():
-        if line.startswith("power_report:") and " cells_mw " not in line and " memory_enables " not in line:
-            if " memory " not in line or check_memory:
-                print(line.replace("power_report:", "power_ratios:", 1))
-    cells = re.search(rf"^power_report: {re.escape(test)} cells_mw (\S+)$", text, re.M)
-    if result.returncode or not cells:
-        raise CannotRun(f"the power report of {test} failed; see {report}")
-    memory = re.search(rf"^power_report: {re.escape(test)} memory_enables (\d+) accessed (\d+)$", text, re.M)
-    if not memory:
-        raise CannotRun(f"the power report of {test} gives no memory enables; see {report}")
-    return float(cells.group(1)), int(memory.group(2))
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    text += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return text + [rule]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power at idle and quarter load against full load")
-    parser.add_argument("--design-json", default="design.json")
-    parser.add_argument("--netlist", required=True, help="the layout's netlist")
-    parser.add_argument("--spef", required=True, help="the layout's parasitics at the power corner")
-    parser.add_argument("--synth-netlist", default="build/synth/brookite.v",
-                        help="measured without parasitics when the layout's netlist or parasitics are missing")
-    parser.add_argument("--top", default="brookite")
-    parser.add_argument("--libs", nargs="+", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--out", default="build/measure/power")
+    parser.add_argument("--reports", required=True, help="folder with one folder of reports per corner")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--limit-corner", required=True, help="the corner at which the limits are held")
+    parser.add_argument("--netlist", required=True, help="the layout's netlist that the reports must name")
+    parser.add_argument("--parasitics", required=True, help="the folder of the layout's parasitics, one per corner")
     parser.add_argument("--full", default="workload")
     parser.add_argument("--quarter", nargs="+", default=["quarter_spread", "quarter_grouped"])
     parser.add_argument("--idle", default="idle")
-    parser.add_argument("--from-figure", help="FIGURE that starts the window; default the one ending in start_ns")
-    parser.add_argument("--to-figure", help="FIGURE that ends the window; default the one ending in end_ns")
-    parser.add_argument("--make", default="make")
-    parser.add_argument("--power-mk", default="tools/power.mk")
-    parser.add_argument("--timer", default="sta")
     arguments = parser.parse_args()
 
-    # NETLIST AND PARASITICS
-    if Path(arguments.netlist).is_file() and Path(arguments.spef).is_file():
-        print(f"power_ratios: layout netlist {arguments.netlist} with parasitics {arguments.spef}")
-    else:
-        missing = arguments.netlist if not Path(arguments.netlist).is_file() else arguments.spef
-        print(f"power_ratios: WITHOUT PARASITICS: {missing} is missing, so the synthesized netlist"
-              f" {arguments.synth_netlist} is measured with pin loads only, no wires and no clock tree")
-        arguments.netlist = arguments.synth_netlist
-        arguments.spef = None
-
-    try:
-        for path in [arguments.design_json, arguments.netlist, arguments.sdc, arguments.power_mk] + arguments.libs:
-            if not Path(path).is_file():
-                raise CannotRun(f"missing file {path}")
-        Path(arguments.out).mkdir(parents=True, exist_ok=True)
-        settings = bench_settings(arguments.design_json)
-        power = {}
-        accesses = 0
-        for test in [arguments.full, *arguments.quarter, arguments.idle]:
-            power[test], accessed = measure_test(arguments, settings, test, test == arguments.idle)
-            if test == arguments.idle:
-                accesses = accessed
-    except (CannotRun, KeyError, ValueError, OSError) as error:
-        print(f"power_ratios: FAIL cannot measure: {error}")
+    tests = [arguments.full, *arguments.quarter, arguments.idle]
+    limits = {arguments.idle: IDLE_LIMIT} | {test: QUARTER_LIMIT for test in arguments.quarter}
+    if arguments.limit_corner not in arguments.corners:
+        print(f"power_ratios: FAIL the limit corner {arguments.limit_corner} is not among {arguments.corners}")
         sys.exit(1)
+
+    # REPORTS
+    power = {}
+    bad = []
+    for corner in arguments.corners:
+        spef = str(Path(arguments.parasitics) / f"{corner}.spef")
+        for test in tests:
+            path = Path(arguments.reports) / corner / f"{test}.rpt"
+            try:
+                power[corner, test] = read_report(path, test, corner, arguments.netlist, spef)
+            except (BadReport, OSError, ValueError) as error:
+                bad.append(str(error))
+                print(f"power_ratios: FAIL {error}")
+    if bad:
+        print(f"power_ratios: FAIL cannot measure: {len(bad)} of {len(tests) * len(arguments.corners)} reports unusable")
+        sys.exit(1)
+    print(f"power_ratios: reports in {arguments.reports} from {arguments.netlist} and {arguments.parasitics}")
 
     # RATIOS
-    full = power[arguments.full]
-    if full <= 0:
-        print(f"power_ratios: FAIL full load gives {full} mW")
+    misses = []
+    rows = []
+    for corner in arguments.corners:
+        full = power[corner, arguments.full]["standard_cells_mw"]
+        if full <= 0:
+            print(f"power_ratios: FAIL {corner} full load gives {full} mW")
+            sys.exit(1)
+        held = corner == arguments.limit_corner
+        for test in tests:
+            figures = power[corner, test]
+            print(f"power_ratios: {corner} {test} standard cells {figures['standard_cells_mw']:.4f} mW"
+                  f" (clock {figures['clock_mw']:.4f}, sequential {figures['sequential_mw']:.4f},"
+                  f" combinational {figures['combinational_mw']:.4f}, leakage {figures['leakage_mw']:.4f}),"
+                  f" macros {figures['macro_mw']:.4f} mW, pads {figures['pad_mw']:.4f} mW")
+        for test, limit in limits.items():
+            ratio = power[corner, test]["standard_cells_mw"] / full
+            if held:
+                verdict = "met" if ratio <= limit else "over"
+                if ratio > limit:
+                    misses.append(f"{test} {100 * ratio:.1f}% over {100 * limit:.0f}% at {corner}")
+            else:
+                verdict = f"for reference, the limit is held at {arguments.limit_corner}"
+            print(f"power_ratios: {corner} {test} {100 * ratio:.1f}% of full load (limit {100 * limit:.0f}%), {verdict}")
+        accessed = power[corner, arguments.idle]["accessed"]
+        print(f"power_ratios: {corner} idle memory enables active {len(accessed)} (limit 0),"
+              f" {'met' if not accessed else 'over: ' + ', '.join(accessed)}")
+        if accessed:
+            misses.append(f"{len(accessed)} memory enables active at idle at {corner}")
+
+    # TABLES FOR THE RECORD
+    header = ["Run"]
+    for corner in arguments.corners:
+        header += [f"{corner} (mW)", "of full load"]
+    header.append(f"Limit ({arguments.limit_corner})")
+    for test in tests:
+        row = [test]
+        for corner in arguments.corners:
+            value = power[corner, test]["standard_cells_mw"]
+            ratio = value / power[corner, arguments.full]["standard_cells_mw"]
+            over = corner == arguments.limit_corner and test in limits and ratio > limits[test]
+            row += [f"{value:.3f}", f"{100 * ratio:.1f}%" + (" (over)" if over else "")]
+        row.append(f"{100 * limits[test]:.0f}%" if test in limits else "")
+        rows.append(row)
+    for line in table(header, rows):
+        print(f"power_ratios: | {line}")
+    header = ["Corner", "Run", "Clock", "Sequential", "Combinational", "Leakage", "Cells (mW)", "Macros", "Pads"]
+    rows = [[corner, test] + [f"{power[corner, test][key]:.3f}" for key in
+                              PARTS + ["standard_cells_mw", "macro_mw", "pad_mw"]]
+            for corner in arguments.corners for test in tests]
+    for line in table(header, rows):
+        print(f"power_ratios: | {line}")
+
+    if misses:
+        print(f"power_ratios: FAIL {'; '.join(misses)}")
         sys.exit(1)
-    verdict = True
-    print(f"power_ratios: full load ({arguments.full}) {full:.4f} mW")
-    limits = [(arguments.idle, IDLE_LIMIT)] + [(test, QUARTER_LIMIT) for test in arguments.quarter]
-    for test, limit in limits:
-        ratio = power[test] / full
-        met = ratio <= limit
-        verdict &= met
-        print(f"power_ratios: {test} {power[test]:.4f} mW, {100 * ratio:.1f}% of full load (limit {100 * limit:.0f}%),"
-              f" {'met' if met else 'over'}")
-    print(f"power_ratios: idle memory accesses {accesses} enable pins active (limit 0),"
-          f" {'met' if accesses == 0 else 'over'}")
-    verdict &= accesses == 0
-    basis = "layout with parasitics" if arguments.spef else "synthesized netlist without parasitics"
-    print(f"power_ratios: {'PASS' if verdict else 'FAIL'} ({basis})")
-    sys.exit(0 if verdict else 1)
+    print(f"power_ratios: PASS at {arguments.limit_corner}")
 
 
 if __name__ == "__main__":

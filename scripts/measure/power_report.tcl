@@ -20,6 +20,24 @@ proc netlist_net {name} {
   return $net
 }
 
+# Window and scope of an activity run, from the file that the activity step writes beside it
+proc read_window {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set window {}
+  foreach line [split [string trim $text] \n] {
+    if {![regexp {^(netlist|scope|from_ns|to_ns)\s+(\S+)$} [string trim $line] -> key value]} {
+      fail "cannot read '$line' in $path"
+    }
+    dict set window $key $value
+  }
+  foreach key {netlist scope from_ns to_ns} {
+    if {![dict exists $window $key]} { fail "$path gives no $key" }
+  }
+  return $window
+}
+
 # Reads the nets of one scope from an activity file in SAIF: {name {T0 T1 TX TC}} and the duration in ns
 proc read_activity {path scope} {
   set stream [open $path]
@@ -48,32 +66,41 @@ proc read_activity {path scope} {
   return [list $nets [expr {$duration * $scale}] $scale]
 }
 
+proc milliwatts {watts} {
+  return [format %.6f [expr {$watts * 1e3}]]
+}
+
 proc measure {} {
+  set report [setting MEASURE_REPORT]
+  file delete $report
   set test [setting MEASURE_TEST]
+  set corner [setting MEASURE_CORNER]
+  set netlist [need_file [setting MEASURE_NETLIST]]
+  set spef [need_file [setting MEASURE_SPEF]]
+  set activity [need_file [setting MEASURE_ACTIVITY]]
+  set window [read_window [need_file [setting MEASURE_WINDOW]]]
+  if {[dict get $window netlist] ne $netlist} {
+    fail "$test activity was recorded on [dict get $window netlist], not on $netlist"
+  }
 
   # LOAD
-  foreach lib [setting MEASURE_LIBS] { read_liberty [need_file $lib] }
-  read_verilog [need_file [setting MEASURE_NETLIST]]
+  set libs [setting MEASURE_LIBS]
+  foreach lib $libs { read_liberty [need_file $lib] }
+  read_verilog $netlist
   link_design [setting MEASURE_TOP]
   read_sdc [need_file [setting MEASURE_SDC]]
-
-  # PARASITICS
-  # Without a layout only pin loads are counted, and the result lines say so.
-  if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
-    read_spef [need_file $::env(MEASURE_SPEF)]
-    puts "power_report: $test parasitics from $::env(MEASURE_SPEF)"
-  } else {
-    puts "power_report: $test WITHOUT PARASITICS, pin loads only"
-  }
+  read_spef $spef
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
   }
 
   # ACTIVITY
   # The simulator records nets, not cell pins, so every pin on a net takes that net's figures.
-  lassign [read_activity [need_file [setting MEASURE_ACTIVITY]] [setting MEASURE_SCOPE]] nets duration scale
-  set window [expr {[setting MEASURE_TO_NS] - [setting MEASURE_FROM_NS]}]
-  if {abs($duration - $window) > 0.001 * $window} { fail "$test activity covers $duration ns, the window $window ns" }
+  lassign [read_activity $activity [dict get $window scope]] nets duration scale
+  set from [dict get $window from_ns]
+  set to [dict get $window to_ns]
+  set span [expr {$to - $from}]
+  if {abs($duration - $span) > 0.001 * $span} { fail "$test activity covers $duration ns, the window $span ns" }
   set annotated 0
   set missing {}
   set records {}
@@ -101,48 +128,74 @@ proc measure {} {
   }
   if {[llength $unannotated]} { puts "power_report: $test not annotated, for example [lrange $unannotated 0 4]" }
   set coverage [expr {100.0 * $annotated / max($pins, 1)}]
-  puts [format "power_report: %s window %.0f ns, %d of %d pins annotated (%.1f%%), %d nets not in the netlist" \
-    $test $duration $annotated $pins $coverage [llength $missing]]
+  puts [format "power_report: %s %s window %.0f ns, %d of %d pins annotated (%.1f%%), %d nets not in the netlist" \
+    $test $corner $duration $annotated $pins $coverage [llength $missing]]
   if {$coverage < 95.0} { fail "$test activity reaches only [format %.1f $coverage]% of the pins" }
 
   # POWER BY GROUP
   sta::with_output_to_variable text { report_power -digits 6 }
+  puts $text
   set groups {}
   foreach line [split $text \n] {
     if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-      dict set groups $group $total
+      foreach value [list $internal $switching $leakage $total] {
+        if {![string is double -strict $value]} { fail "$test power report gives '$value' for $group" }
+      }
+      dict set groups $group [list [expr {$internal + $switching}] $leakage $total]
     }
   }
   foreach group {Sequential Combinational Clock Macro Pad Total} {
-    if {![dict exists $groups $group] || ![string is double -strict [dict get $groups $group]]} {
-      fail "$test power report has no figure for $group"
-    }
+    if {![dict exists $groups $group]} { fail "$test power report has no figure for $group" }
   }
-  set cells [expr {[dict get $groups Sequential] + [dict get $groups Combinational] + [dict get $groups Clock]}]
-  puts [format "power_report: %s standard cells %.4f mW (sequential %.4f, combinational %.4f, clock %.4f), macros %.4f mW, pads %.4f mW" \
-    $test [expr {$cells * 1e3}] [expr {[dict get $groups Sequential] * 1e3}] [expr {[dict get $groups Combinational] * 1e3}] \
-    [expr {[dict get $groups Clock] * 1e3}] [expr {[dict get $groups Macro] * 1e3}] [expr {[dict get $groups Pad] * 1e3}]]
-  puts [format "power_report: %s cells_mw %.6f" $test [expr {$cells * 1e3}]]
+  set leakage 0.0
+  set cells 0.0
+  foreach group {Clock Sequential Combinational} {
+    lassign [dict get $groups $group] dynamic group_leakage total
+    set leakage [expr {$leakage + $group_leakage}]
+    set cells [expr {$cells + $total}]
+  }
 
   # MEMORY ENABLES
   set accessed 0
-  set seen 0
+  set enables {}
   foreach cell [get_cells *] {
     if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
     foreach pin [get_pins -of_objects $cell] {
       if {![string match *_MEN [get_property $pin lib_pin_name]]} continue
-      incr seen
       set name [get_full_name $pin]
       if {![dict exists $records $name]} { fail "$test activity has no record of $name" }
       lassign [dict get $records $name] t0 t1 tx tc
       set state [expr {$t1 == 0 && $tx == 0 && $tc == 0 ? "idle" : "accessed"}]
       if {$state eq "accessed"} { incr accessed }
-      puts [format "power_report: %s memory %s %s (high %.1f ns, unknown %.1f ns, %d toggles)" \
-        $test $name $state [expr {$t1 * $scale}] [expr {$tx * $scale}] $tc]
+      lappend enables [format "memory %s %s %.1f %.1f %d" $name $state [expr {$t1 * $scale}] [expr {$tx * $scale}] $tc]
     }
   }
-  if {!$seen} { fail "the netlist holds no memory enable pin" }
-  puts "power_report: $test memory_enables $seen accessed $accessed"
+  if {![llength $enables]} { fail "the netlist holds no memory enable pin" }
+
+  # REPORT
+  # Clock, sequential and combinational are internal and switching power, and leakage is that of
+  # all standard cells, so the four add up to the standard-cell total. Macros and pads stay outside it.
+  set lines [list "test $test" "corner $corner" "netlist $netlist" "parasitics $spef" "activity $activity"]
+  foreach lib $libs { lappend lines "liberty $lib" }
+  lappend lines "window_ns $from $to" "pins_annotated $annotated $pins"
+  lappend lines "clock_mw [milliwatts [lindex [dict get $groups Clock] 0]]"
+  lappend lines "sequential_mw [milliwatts [lindex [dict get $groups Sequential] 0]]"
+  lappend lines "combinational_mw [milliwatts [lindex [dict get $groups Combinational] 0]]"
+  lappend lines "leakage_mw [milliwatts $leakage]"
+  lappend lines "standard_cells_mw [milliwatts $cells]"
+  lappend lines "macro_mw [milliwatts [lindex [dict get $groups Macro] 2]]"
+  lappend lines "pad_mw [milliwatts [lindex [dict get $groups Pad] 2]]"
+  lappend lines {*}$enables "memory_enables [llength $enables] accessed $accessed" "end"
+  set stream [open $report w]
+  puts $stream [join $lines \n]
+  close $stream
+
+  puts [format "power_report: %s %s standard cells %.4f mW (clock %.4f, sequential %.4f, combinational %.4f, leakage %.4f), macros %.4f mW, pads %.4f mW" \
+    $test $corner [expr {$cells * 1e3}] [expr {[lindex [dict get $groups Clock] 0] * 1e3}] \
+    [expr {[lindex [dict get $groups Sequential] 0] * 1e3}] [expr {[lindex [dict get $groups Combinational] 0] * 1e3}] \
+    [expr {$leakage * 1e3}] [expr {[lindex [dict get $groups Macro] 2] * 1e3}] [expr {[lindex [dict get $groups Pad] 2] * 1e3}]]
+  puts "power_report: $test $corner memory enables [llength $enables], accessed $accessed"
+  puts "power_report: $test $corner wrote $report"
   return 0
 }
 
