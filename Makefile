@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/power.mk
+include tools/bist.mk
 include scripts/measure/measure.mk
 
 export NUM_CORES ?= 4
