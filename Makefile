@@ -30,10 +30,11 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/flow.sdc constraints/brookite.sdc constraints/common.sdc
 SYNTH_INPUTS := $(RTL) $(SYNTHESIS_SCRIPT) $(FLOW_SDC) tools/flow.mk
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk $(FLOW_SDC) flow/pad_ring.tcl flow/tracks.tcl \
-  flow/routing_layers.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl \
+  flow/routing_layers.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl flow/pad_straps.tcl \
   flow/pre_floorplan.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS := flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS := flow/post_cts.tcl flow/clock_gates.tcl
+ROUTE_INPUTS := flow/eco.tcl
 PLACE_CHECK_INPUTS := flow/check_place.tcl scripts/check_floorplan.py $(wildcard constraints/*.sdc)
 
 # CONTENT HASHES
@@ -63,7 +64,7 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	@$(call hash_files,$@,$(STAMPS)/place.outputs $(CTS_INPUTS))
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
-	@$(call hash_files,$@,$(STAMPS)/cts.outputs)
+	@$(call hash_files,$@,$(STAMPS)/cts.outputs $(ROUTE_INPUTS))
 
 $(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
 	@$(call hash_files,$@,$(STAMPS)/route.outputs)
@@ -155,8 +156,15 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(call hash_files,$(STAMPS)/cts.outputs,$(RESULTS)/4_cts.odb)
 	touch $@
 
+# The routed database is repaired once more on its own extracted parasitics. The step's log
+# must show the reroute count and no error, since the flow's script runner passes no exit code.
+ECO_LOG := $(FLOW_WORK)/logs/ihp-sg13g2/brookite/base/5_4_eco.log
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -h 'FLW-0940' $(ECO_LOG)
+	! grep -E '^(\[ERROR|Error)' $(ECO_LOG)
 	$(call hash_files,$(STAMPS)/route.outputs,$(RESULTS)/5_route.odb)
 	touch $@
 
@@ -227,11 +235,12 @@ test: model-test pointer-test signoff-bench
 ci: test place equivalence-check early
 
 # SIGN-OFF
+SIGNOFF_FLAGS ?=
 
 # The sign-off command first, then the project's own checks of what it does not measure.
 .PHONY: signoff own-checks
 signoff: $(STAMPS)/finish.done
-	signoff run signoff/brookite.toml -j 4
+	signoff run signoff/brookite.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks: scan-shift reset-sim measure

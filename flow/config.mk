@@ -47,6 +47,7 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_straps.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 
@@ -77,8 +78,10 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.3 \
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-# At 0.1 ns two SRAM data pins still missed hold by 4 ps at the fast corner after extraction.
-export HOLD_SLACK_MARGIN = 0.15
+# The SRAMs' hold times at the fast corner are near 0.38 ns, and after extraction their input
+# paths read up to 0.15 ns shorter than the repair's estimate: at 0.15 ns a mask pin still
+# missed hold by 3 ps.
+export HOLD_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
 # ROUTING AND FINISH

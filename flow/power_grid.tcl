@@ -11,12 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 
-# The ring joins the pad ring's own supply rails, which only the four core supply pads of
-# each net feed. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side,
-# so the ring and strap pairs are spaced wider than that.
+# The ring is joined to the core supply pads by the straps of the post-grid step, not to the
+# pad ring's rails along the sides. TopMetal2 lines wider than 5 um keep 5 um apart where they
+# run side by side, so the ring and strap pairs are spaced wider than that.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {6.0 6.0} \
-  -core_offsets {6.0 6.0} -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
+  -core_offsets {6.0 6.0}
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -spacing 33.8 -offset 20.0 \

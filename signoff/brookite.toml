@@ -139,13 +139,17 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 
 # POWER
 
-# Feed points on the straps that join the core ring to the pad ring's rails beside the west
-# and east core supply pads, read off the grid of the current floorplan. The grid reaches the
-# pad rails on those two sides only, so the north and south pads feed it through the rails.
+# One feed point for each core supply pad, on the strap that joins the pad's core rail to the
+# core ring, in the gap between the ring and the pad. VSS straps run on TopMetal1 on the north
+# and south sides, where they pass under the VDD ring.
+# Power and drop are taken over the workload's full-load window, as the drop limit is stated
+# at full-load power.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 319.08, 1519.995], ["TopMetal2", 2730.88, 1519.995]]
-sources.VSS = [["TopMetal2", 337.08, 1581.655], ["TopMetal2", 2712.88, 1581.655]]
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+sources.VDD = [["TopMetal2", 334.0, 1475.0], ["TopMetal2", 1525.0, 2717.0], ["TopMetal2", 2716.0, 1475.0], ["TopMetal2", 1332.0, 335.0]]
+sources.VSS = [["TopMetal2", 334.0, 1575.0], ["TopMetal1", 1628.0, 2717.0], ["TopMetal2", 2716.0, 1575.0], ["TopMetal1", 1441.0, 335.0]]
 
 # DECKS
 
