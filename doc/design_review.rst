@@ -2,9 +2,9 @@
 Brookite-TSI design review
 ==========================
 
-The plan was reviewed before design work, by reviewers who had only the requirements and the plan, and
-a second time once the unit interfaces were fixed. Each finding below was shown with a
-concrete failing case. Testbench runs are named by their ``+test=`` argument.
+The planned design was reviewed before design work started, by reviewers who had only the requirements
+and that design, and a second time once the unit interfaces were fixed. Each finding below was shown
+with a concrete failing case. Testbench runs are named by their ``+test=`` argument.
 
 First review
 ============
@@ -68,13 +68,15 @@ First review
        macros, and March data read as entries drove the bus.
      - blocks function
      - Start accepted only with enables applied as zero, C16I side idle and no activity, with a quiet
-       cycle each side of ``BIST_EN``; otherwise refused with a status bit. Pages reloaded after BIST.
+       cycle each side of ``BIST_EN``. Otherwise it is refused with a status bit. Pages reloaded after
+       BIST.
      - bist (start soon after disabling is refused, outputs stay in high impedance, then a clean run)
    * - DR-08
      - ``ode`` bounded to the stream ports: the 49 ns output delay is subtracted, about -46 ns on every
        stream pin in func and bist.
      - blocks sign-off
-     - The bound ends at the pad enable pins; the pad's enable delay is stated in the specification.
+     - The bound ends at the pad enable pins. The pad's enable delay is stated in the specification,
+       section Output enable pin.
      - signoff checks (sdc, constrained, slack in func and bist); ode_async
    * - DR-09
      - A binary-to-Gray pointer modulo 12 (depth 6) flips three bits at the wrap, and the synchronizer
@@ -136,7 +138,7 @@ Second review
        wrote for it loads a stale FIFO entry left from an earlier enable (or one meant for another
        frame) into output slot 0.
      - blocks function
-     - Enables latched once at the engine frame boundary; that copy goes to C16I and applies at the next
+     - Enables latched once at the engine frame boundary. That copy goes to C16I and applies at the next
        edge 23, the load of output slot 0 of the same output frame.
      - quarter_grouped (streams enabled and disabled under traffic); reference model test of the
        enable frame
@@ -159,7 +161,7 @@ Second review
        written, and the write lands in the macro pair the engine now reads.
      - blocks function
      - A swap applies only at a multiframe boundary with no fill or accepted connection write
-       unfinished; otherwise it stays pending. Shadow writes are refused while it is pending.
+       unfinished. Otherwise it stays pending. Shadow writes are refused while it is pending.
      - swap_pending; reference model tests
    * - R2-5
      - Output slot timing given only as a position in slots: the testbench and the RTL could differ by
@@ -172,8 +174,8 @@ Second review
 Gating change
 =============
 
-The clock gating was reworked after the first power measurement, because the plan's gates did not meet
-the quarter-load target. The change is recorded here in the same form.
+The clock gating was reworked after the first power measurement, because the gates as first planned did
+not meet the quarter-load target. The change is recorded here in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +187,9 @@ the quarter-load target. The change is recorded here in the same form.
      - Fix, or reason for none
      - Covered by
    * - G-1
-     - With the plan's gates (root, group and stream gates on C16I, one gate per unit on ``clk``),
-       quarter load spread one stream per group measured 72% of full load on the synthesized netlist.
+     - With the gates as first planned (root, group and stream gates on C16I, one gate per unit on
+       ``clk``), quarter load spread one stream per group measured 72% of full load on the synthesized
+       netlist.
        Flops behind a unit gate clocked in every cycle of the unit's busy time, the slot register lanes
        and byte registers at every C16I edge of their stream, and the FIFO write pointer and SPI bridge
        on the free clock. A FIFO write moved the data inputs of all 32 FIFOs.

@@ -3,8 +3,8 @@ Brookite-TSI integration notes
 ==============================
 
 Brookite-TSI is a standalone chip on the line card's 16.384 Mb/s backplane. It shares its stream
-lines with other switches and framers, which drive them in other slots, so most of what follows is about
-keeping our pads off the bus when they should be. The ports, registers and SPI format are in the
+lines with other switches and framers, which drive them in other slots, so our pads must stay off the
+bus outside the slots they are meant to drive. The ports, registers and SPI format are in the
 Brookite-TSI interface document.
 
 Pinout
@@ -35,8 +35,8 @@ Board
 * Each output (streams, C16O, FPO, MISO) is rated for 10 pF of board and receiver load. A heavier
   line needs a buffer on the card.
 * Input levels are 3.3 V CMOS.
-* ``test_mode`` and ``scan_en`` must be tied low. With ``test_mode`` high the chip is in scan test: clock
-  gates are forced open, resets from the pin are ignored and ``sto[7:0]`` drive all the time.
+* ``test_mode`` and ``scan_en`` must be tied low. With ``test_mode`` high the chip is in scan test, with
+  clock gates forced open, resets from the pin ignored and ``sto[7:0]`` driving all the time.
 
 Clocks and reset
 ================
@@ -47,21 +47,11 @@ Clocks and reset
 * SCLK: up to 20 MHz, SPI mode 0, needed only during transfers.
 * ``rst_n`` low for at least 300 ns with CLK and C16I running. After reset no stream is enabled and
   every stream output is in high impedance.
-* SPI timing, including the ``cs_n`` high time and lag, is given in the interface document, section SPI
-  commands.
+* SPI timing, including the ``cs_n`` high time and lag, is given in the Brookite-TSI interface
+  document, section SPI commands.
 
 The output frame starts 3 slots after the input frame, and FPO marks it. Frame timing downstream should
 be taken from FPO, not from FPI.
-
-Output drive enable
-===================
-
-``ode`` low puts every output stream, C16O and FPO into high impedance within 14.6 ns, with no clock. It
-is meant for protection switching between a working and a standby switch on the same backplane: the
-standby chip runs with the same connections and ``ode`` low, and takes over by raising ``ode``. Raising
-``ode`` resumes output at the bit then being sent, so the change should be made at a frame boundary if
-the far end must not see a partial byte. Individual channels are still switched off by their entry's OE
-bit, and a whole stream by its enable.
 
 Bring-up
 ========
@@ -79,6 +69,16 @@ Later connection changes are made in the shadow page and swapped in at a multifr
 pending, writes to the shadow page are refused (``WRITE_REFUSED``), so software waits for
 ``SWAP_PENDING`` to clear before writing again. A bit delay can be changed only while its input stream
 is disabled.
+
+Output drive enable
+===================
+
+``ode`` low puts every output stream, C16O and FPO into high impedance within 14.6 ns, with no clock. It
+is meant for protection switching between a working and a standby switch on the same backplane. The
+standby chip runs with the same connections and ``ode`` low, and takes over by raising ``ode``. Raising
+``ode`` resumes output at the bit then being sent, so the change should be made at a frame boundary if
+the far end must not see a partial byte. Individual channels are still switched off by their entry's OE
+bit, and a whole stream by its enable.
 
 Hand-off views
 ==============
@@ -115,7 +115,7 @@ Notes on the views:
 
 * Each timing model is written in a session of its own, with only its corner's Liberty read for the
   standard cells, pads and both SRAMs. With the slow and fast corners loaded together, the fast
-  model took the slow corner's minimum clock periods. The kit has fast SRAM models at -55 C only, and
+  model took the slow corner's minimum clock periods. The PDK has fast SRAM models at -55 C only, and
   the fast model uses those.
 * The models hold the delays of the layout without the 5% derates of the constraints. Their output
   tables end at 10 pF in all, pad pin included, so the rated 10 pF board load lies just past them, as
@@ -123,13 +123,13 @@ Notes on the views:
   ``max_capacitance`` (2.2 pF at the slow corner), which the rated load exceeds by design.
 * A model leaves out the exceptions that end at pins inside the chip, among them the ``ode`` bound to
   the pad enables, so the ``ode`` arcs carry the plain delay to the output pins.
-* The kit's extraction rules hold a single process model, so the three SPEF files come from one
+* The PDK's extraction rules hold a single process model, so the three SPEF files come from one
   extraction and are the same. Each is named for the corner whose Liberty it goes with.
 * Each SDC file is a mode read on the final layout and written back, with the clocks propagated
   through their trees and every collection given by instance name. The func and bist sources differ
   only in comments, so their files are the same.
 * Both netlists leave out the bond pads, pad fillers, corners and core fill, which carry no logic. The
-  kit's standard-cell Liberty has no supply pins, so a timer reads ``brookite.v``.
+  PDK's standard-cell Liberty has no supply pins, so a timer reads ``brookite.v``.
 
 Figures from the SRAM Liberty models (macro access, setup and hold) are estimates, and timing that rests
 on them carries that caveat.

@@ -3,8 +3,7 @@ Brookite-TSI interface
 ===========================
 
 Brookite-TSI is controlled over a four-wire SPI slave and moves bytes between 32 input and 32 output
-streams on a common C16I backplane clock. This document gives what is seen at the pins and in the
-registers, exactly enough to verify from. The stream bit and frame edges are defined in the
+streams on a common C16I backplane clock. The stream bit and frame edges are defined in the
 Brookite-TSI specification, section Frame schedule, and the reset rules in its section Resets.
 
 Ports
@@ -37,7 +36,7 @@ Port               Dir    Side    Pad                   Function
                                                         ``c16o`` and ``fpo`` in high impedance
 =================  =====  ======  ====================  ===========================================
 
-Pad names are the kit's ``sg13g2_`` cells. Each side also has one core pair (``IOPadVdd``,
+Pad names are the PDK's ``sg13g2_`` cells. Each side also has one core pair (``IOPadVdd``,
 ``IOPadVss``) and one I/O pair (``IOPadIOVdd``, ``IOPadIOVss``), 16 supply pads in all.
 
 Timing at the pins
@@ -157,8 +156,8 @@ synchronization.
 BIST_RESULT (0x03) and BIST_CONFIG (0x04)
 -----------------------------------------
 
-``BIST_RESULT[7:0]`` holds one pass bit per macro: bits 0 to 3 for data banks 0 to 3, bits 4 to 7 for
-connection macros 0 to 3 (bank and macro numbers as in the specification, section Memories). It is
+``BIST_RESULT[7:0]`` holds one pass bit per macro, with bits 0 to 3 for data banks 0 to 3 and bits 4 to 7
+for connection macros 0 to 3 (bank and macro numbers as in the specification, section Memories). It is
 cleared when a start is accepted and is valid when ``BIST_DONE`` is set.
 
 =====  ===========  ================================================================================
@@ -201,7 +200,7 @@ Single entries (CONN_ADDR, CONN_DATA)
 
 ``CONN_ADDR[12:8]`` is the output stream and ``CONN_ADDR[7:0]`` the output slot of the next entry.
 A write to ``CONN_DATA`` writes its 16-bit value into that entry of the shadow page (one entry, with the
-bit mask) and then adds 1 to ``CONN_ADDR``: the slot counts first and carries into the stream, and
+bit mask) and then adds 1 to ``CONN_ADDR``. The slot counts first and carries into the stream, and
 0x1FFF wraps to 0x0000. A block of entries is written by setting ``CONN_ADDR`` once and writing
 ``CONN_DATA`` repeatedly. A refused ``CONN_DATA`` write changes neither the entry nor ``CONN_ADDR``,
 so it can be repeated.
@@ -236,7 +235,7 @@ first from the new page. The old active page becomes the shadow page and keeps i
 ``SWAP`` while one is pending changes nothing and is not refused. There is no way to cancel a pending
 swap except reset.
 
-While a swap is pending the shadow page is frozen: ``CONN_DATA`` and ``FILL_START`` are refused.
+While a swap is pending the shadow page is frozen, so ``CONN_DATA`` and ``FILL_START`` are refused.
 
 Memory BIST
 ===========
@@ -299,20 +298,20 @@ SPI and registers
 Connection page
 ---------------
 
-* **CONN_DATA during a fill.** Refused (``WRITE_REFUSED``); the entry and ``CONN_ADDR`` keep their
+* **CONN_DATA during a fill.** Refused (``WRITE_REFUSED``). The entry and ``CONN_ADDR`` keep their
   values, and the fill finishes as started.
-* **FILL_START during a fill.** Refused; the running fill goes on.
+* **FILL_START during a fill.** Refused, and the running fill goes on.
 * **SWAP during a fill.** Accepted and pending. It is applied at the first multiframe boundary after the
   fill has finished.
 * **SWAP at a multiframe boundary while a connection write is in flight.** The swap stays pending to
   the next multiframe boundary, and the write lands in the page that is still the shadow.
-* **SWAP request in the boundary's own CLK cycle.** Not applied at that boundary; it stays pending for
+* **SWAP request in the boundary's own CLK cycle.** Not applied at that boundary. It stays pending for
   the next multiframe boundary.
 * **CONN_DATA or FILL_START while a swap is pending.** Refused, so nothing can change the page that is
   about to become active.
 * **Writes to the shadow page and the engine's reads.** The engine reads only the active page, so
   writes to the shadow page never change an output frame in progress. The order is free.
-* **Engine read and register write on a single-port connection macro.** They never meet: each page has
+* **Engine read and register write on a single-port connection macro.** They never meet. Each page has
   its own pair of macros, the engine reads only the active pair and the register file writes only the
   shadow pair, and a swap waits for every write to finish. No arbitration exists or is needed.
 
@@ -339,7 +338,7 @@ BIST
 * **Enable writes, CONN_DATA, FILL_START and SWAP during BIST.** Refused with ``WRITE_REFUSED``. The
   boundary does not latch enables while BIST runs.
 * **BIST_CONFIG write during BIST.** Taken, used by the next run.
-* **BIST_START during BIST.** Refused with ``BIST_REFUSED``; the running test goes on.
+* **BIST_START during BIST.** Refused with ``BIST_REFUSED``, and the running test goes on.
 
 Pins
 ----
@@ -351,5 +350,5 @@ Pins
   that completes while CLK is stopped after a reset is dropped as well. The master must raise
   ``cs_n`` and start again after reset.
 * **FPI off the 2,048-edge cadence.** The edge count restarts at 0 on that FPI. Bytes in the output
-  frames that overlap the shortened frame are unspecified; output enables still follow the entries and
+  frames that overlap the shortened frame are unspecified. Output enables still follow the entries and
   the applied enables.

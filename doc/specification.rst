@@ -9,13 +9,12 @@ then the byte that the entry names. A line card uses it as a grooming switch bet
 T1/E1 framers, for single DS0s, Nx64 bundles and byte-synchronous VT1.5s.
 
 The chip is built flat on IHP SG13G2 with a 94-pad ring, eight SRAM macros and about 14,700 standard
-cells after synthesis (planned at 31,000, corrected below). The core runs at 100 MHz (``clk``). What the ports and registers do is given exactly in the
-Brookite-TSI interface document. This document covers the structure, the frame schedule, clocks, resets,
-test, floorplan and the budgets behind them.
+cells after synthesis (planned at 31,000, corrected below). The core runs at 100 MHz (``clk``). The
+ports and registers are defined in the Brookite-TSI interface document.
 
 We build one level, ``brookite`` (pad ring and core instance), around the core ``brookite_core``.
-Modes are ``func``, ``shift`` (scan shift at 20 MHz on every clock pin) and ``bist`` (memory BIST at
-100 MHz). Corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+The modes are ``func``, ``shift`` and ``bist`` (see Test modes). Corners are ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 Data flow
 =========
@@ -23,7 +22,7 @@ Data flow
 On the receive side each stream is shifted in on C16I, one byte register per stream. Once per slot the
 bytes of all 32 streams are copied into one 256-bit slot register, and a strobe crosses into ``clk``.
 On that strobe the receive writer writes the slot as eight 32-bit words (four streams each) into the
-data memory. The transmit engine then prepares the output slot that follows: it reads the connection
+data memory. The transmit engine then prepares the output slot that follows. It reads the connection
 entries of that slot, picks the page that holds the right frame's byte, reads the bytes and writes one
 9-bit entry (byte and output enable) into the FIFO of each enabled output stream. On C16I each output
 stream's serializer loads its FIFO entry and shifts it out with a per-channel tristate.
@@ -129,9 +128,9 @@ stream. Those words leave the decode stage one per cycle, so the new word is tak
 returns and no returned word is ever overwritten (an assertion checks this). With one output stream per
 group the reads then go back to back and the engine is busy for about 23 cycles of a slot instead of
 33. Groups with more streams are read as before, so the worst slot and its 46-cycle bound are
-unchanged. Since 46 is below the shortest strobe interval of 47 cycles, the
-engine always finishes before the next strobe, and the writer's port A accesses of one strobe never
-overlap the engine's port B reads of another.
+unchanged. Since 46 is below the shortest strobe interval of 47 cycles, the engine always finishes
+before the next strobe, and the writer's port A accesses of one strobe never overlap the engine's
+port B reads of another.
 
 Constant delay
 --------------
@@ -194,7 +193,7 @@ frame. A newly enabled output stream starts with output slot 0 of frame ``F``. A
 OE cleared on edge 23 (``tx_enable_now`` gives the new value on the applying edge itself) and its gate
 closes one C16I period later, so no pad is left driving.
 
-An input stream applies at the same edge 23. Its bytes are defined from the next input frame on: a
+An input stream applies at the same edge 23. Its bytes are defined from the next input frame on. A
 byte of input frame ``n`` is defined when its stream was applied at the boundaries of frames ``n - 1``
 and ``n``, and for slot 255 also at the boundary of frame ``n + 1``, whose strobe writes that slot. A
 channel sourced from a byte that is not defined carries an unspecified byte with its entry's OE.
@@ -221,15 +220,15 @@ their read multiplexers, about 600 cells, so the depth moves the count by only a
 range. If the count is still far from 31,000, the planned size is corrected here with the synthesis
 figures and no logic is added or removed to reach a number.
 
-The first full synthesis gave 14,287 cells at depth 4; after the gating work the RTL gives 12,122
+The first full synthesis gave 14,287 cells at depth 4. After the gating work the RTL gives 12,122
 cells at depth 4 and 14,742 at depth 8. Depth 8 is therefore set, and the planned size is corrected to
 about 14,700 cells after synthesis (14,648 in the last layout run, 25,082 placed cells with scan, clock
-tree, repair and antenna cells). The die stays at 3.05 mm, which the specification's 52% utilization
-sets with the macros (51.0% measured).
+tree, repair and antenna cells). The die stays at 3.05 mm, which the planned 52% utilization sets
+with the macros (51.0% measured).
 
-The pointers are Johnson (twisted ring) counters of ``FIFO_DEPTH`` bits: a sequence of length
-``2 * FIFO_DEPTH`` in which exactly one bit changes per step, at every legal depth. Each is synchronized
-into the other domain by two flops. The FIFO is empty when the pointers are equal and full when the
+The pointers are Johnson (twisted ring) counters of ``FIFO_DEPTH`` bits. They step through
+``2 * FIFO_DEPTH`` states with exactly one bit changing per step, at every legal depth. Each is
+synchronized into the other domain by two flops. The FIFO is empty when the pointers are equal and full when the
 write pointer is the complement of the read pointer. The read pointer advances at every slot edge at
 which any output stream is enabled, and both pointers restart together at the frame start that applies
 the first enable.
@@ -268,8 +267,7 @@ wrappers                           clock gate, synchronizer, reset synchronizer,
                                    SRAMs
 =======================  ========  ==============================================================
 
-Every kit cell is instantiated inside a wrapper. ``tx_engine`` is the hardest unit and its 46-cycle
-bound is checked by an assertion.
+Every PDK cell is instantiated inside a wrapper. ``tx_engine`` is the hardest unit.
 
 Memories
 ========
@@ -332,9 +330,9 @@ It is followed by a write of an address pattern through port A and a read of it 
 four data banks, so the functional port B read path is tested as well. That is 12 operations per
 address, 12,288 in all, and the run takes 12,295 CLK cycles from the accepted start to ``BIST_DONE``.
 A start is accepted only when no stream is requested or applied, the C16I side is idle and nothing is
-pending. ``BIST_EN`` rises one
-quiet cycle after the start is accepted and falls one quiet cycle before done. The March data is left
-in the macros, so both connection pages must be reloaded after a BIST. Every ``*_DLY`` pin is tied to 1.
+pending. ``BIST_EN`` rises one quiet cycle after the start is accepted and falls one quiet cycle
+before done. The March data is left in the macros, so both connection pages must be reloaded after a
+BIST. Every ``*_DLY`` pin is tied to 1.
 
 Idle
 ----
@@ -428,7 +426,7 @@ of a unit's busy time have gates of their own below the unit gate:
 
 Every gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable is latched on the low
 phase, so it is timed like a flop D input. Its test enable is tied to ``test_mode``. At least 90% of
-the flops sit behind a gate. The synchronizers and the frame timer are the main ungated flops.
+the flops are behind a gate. The synchronizers and the frame timer are the main ungated flops.
 
 Free trees
 ----------
@@ -439,7 +437,7 @@ Only the part of a tree in front of the first gates runs at every load, so we ke
   synchronizer and reset flops) is placed in one block at their centroid near the core centre, and
   likewise the C16I root gate, the frame timer and the pointer synchronizers on the ``c16i`` pad. The
   free tree is then one trunk from the pad and a small block. The wires out to the macros, the FIFOs
-  and the stream flops sit behind the gates.
+  and the stream flops are behind the gates.
 * Branches are balanced against each other with small buffers (1x to 8x), aiming at 0.3 ns of
   skew. The leaves drive at most 8 clock pins.
 
@@ -450,7 +448,7 @@ standard-cell power at idle.
 Resets
 ======
 
-``rst_n`` asserts asynchronously in every domain and is released through one ``reset_sync`` per domain
+``rst_n`` is asserted asynchronously in every domain and released through one ``reset_sync`` per domain
 (``rst_n_clk``, ``rst_n_c16i``, ``rst_n_sclk``), each releasing on the second edge of its own clock. In
 ``test_mode`` the synchronizer outputs are held inactive. Every control flop has an asynchronous reset,
 so no control output is unknown after reset. Data storage (FIFO entries, macro pin data registers, slot
@@ -460,7 +458,7 @@ Minimum length
 --------------
 
 The minimum ``rst_n`` low time is **300 ns with CLK and C16I running**. Assertion clears every reset
-flop at once without a clock, so the length is set by what must be clocked while in reset: the receiving
+flop at once without a clock, so the length is set by what must be clocked while in reset. The receiving
 side of every toggle crossing loads its copy of the toggle, three flops deep, and every clock gate latch
 must see a low phase of its clock to close. The slowest such clock is C16I. Three C16I periods plus one
 for the unknown phase of the assertion are 244 ns, so 300 ns leaves about one C16I period of margin.
@@ -503,7 +501,7 @@ the command crossing, both 4 CLK cycles (40 ns):
 
 A read's register value is taken on ``clk`` after the 8th rising edge of the command (address known)
 and must be in the shift path by the 16th, which leaves 7 SCLK periods (350 ns) for a crossing that
-takes about 6 CLK cycles. A write takes effect within 6 CLK cycles after its 32nd rising edge.
+takes about 6 CLK cycles.
 
 Crossings
 =========
@@ -559,7 +557,7 @@ There are eight scan chains. Chain ``n`` is scanned in on ``sti[n]`` and out on 
 (``n`` = 0 to 7). ``test_mode`` forces every clock gate open, holds the reset synchronizer outputs and
 the ``cs_n`` clear inactive, and enables the eight scan-out pads (for ``k < 8``, ``sto[k]`` is driven by
 ``scan_out[k]`` with its enable at 1). A chain stays inside one clock domain, so no chain needs a clock
-mux. The split follows the flop counts: we plan five chains on ``clk``, two on ``c16i`` and one on
+mux. The split follows the flop counts. We plan five chains on ``clk``, two on ``c16i`` and one on
 ``sclk``, and the scan step sets the final split from the synthesized flop counts. Flops are swapped and
 stitched by a script in the layout flow, and a shift simulation flushes every chain.
 
@@ -578,12 +576,13 @@ Core area at 52% utilization                        5.2 mm2
 Core side                                           2.28 mm
 Pad ring per side (pad 180 um, bond pad 70 um,      0.32 mm
 seal ring offset 70 um)
-Die side                                            2.92 mm
+Core ring and feed straps per side                  0.06 mm
+Die side                                            3.05 mm
 ==================================================  ==============
 
 The cell area is an estimate (31,000 cells at about 19 um2 on average). The longest side of the ring
 holds 25 pads of 80 um, 2.0 mm, plus two 180 um corners, 2.36 mm, so utilization and not the ring sets
-the die, at about 3.0 mm square.
+the die, at 3.05 mm square.
 
 Macros and channels
 -------------------
@@ -592,12 +591,12 @@ The pins of both macro types are on one long edge.
 
 * The four data banks form a 2x2 block in the north-west of the core, about 1.37 mm wide and 0.77 mm
   high without the channel. The north pair is placed R0 and the south pair MX, so their pins face a
-  common horizontal channel. Each row holds one page. The receive writer and the port registers sit in
-  that channel, close to the west and north inputs.
+  common horizontal channel. Each row holds one page. The receive writer and the port registers are
+  placed in that channel, close to the west and north inputs.
 * The four connection macros form a 2x2 block in the south-east, about 1.57 mm wide and 0.67 mm high,
   arranged the same way, with the engine's connection stage and the register file's write path in
   their channel.
-* The engine sits in the band of about 0.5 mm between the two blocks. Bytes go on from there to the
+* The engine is placed in the band of about 0.5 mm between the two blocks. Bytes go on from there to the
   FIFOs along the east and south edges.
 
 Each channel holds the macro pin registers (about 90 flops per macro) and the hold delay cells for the
@@ -622,10 +621,10 @@ The core is fed only from the four core supply pairs, one per side.
 * Metal5 straps over the SRAMs, down to their Metal4 supply pins. Signals use Metal1 to Metal5, and
   Metal5 is used by the grid as well over the SRAMs.
 * TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for over 50 um, in
-  straps and ring alike (the kit's rule TM2.bR). We check this on the final layout with our own script.
+  straps and ring alike (the PDK's rule TM2.bR). We check this on the final layout with our own script.
 
 The static IR drop must stay within 2% per rail at 1.25 times full-load power. Drop is linear in
-current, so this is 1.6% at the full-load workload's own power, which is the locked limit (19 mV on the
+current, so this is 1.6% at the power of the full-load workload, which is the locked limit (19 mV on the
 1.2 V supply).
 
 Budgets
@@ -660,7 +659,7 @@ Macro paths
 
 Read data out of a macro arrives at about 7.6 ns plus 5% derate (estimate, SRAM Liberty model), so it
 goes straight into a flop at the macro. Address, data and enable inputs need about 1.1 ns of setup, so
-their registers may sit up to about 1 mm away. A buffered wire costs about 0.4 ns per mm at the slow
+their registers may be placed up to about 1 mm away. A buffered wire costs about 0.4 ns per mm at the slow
 corner, so the cross-die legs of the pointer chase (connection entry to data bank) and the byte fan-out
 to the FIFOs get a register stage only where placed timing asks for one.
 
@@ -687,11 +686,15 @@ Power
 
 Standard-cell power at idle (clocks running, no stream enabled) must be at most 15% of full load, and at
 quarter load (8 input streams, 8 output streams, 2,048 connections) at most 40%. The limits hold at the
-slow corner (1.08 V, 125 C), with the final layout's parasitics and each testbench run's own activity.
+slow corner (1.08 V, 125 C), with the final layout's parasitics and the activity of each testbench run.
+
+Full load is every stream running, every channel connected with broadcast, random payload, and the
+shadow page being written over SPI. Each figure comes from a separate testbench run on the final netlist
+(the workload, the spread and the grouped quarter load, and idle).
 
 * At idle the only switching is the free ``clk`` and C16I roots, the synchronizers, the frame timer and
-  the register file's boundary logic. With at least 90% of flops gated and no memory access, the idle
-  share is mostly the ungated clock tree.
+  the register file's boundary logic. With the flops gated as in CLK gates and no memory access, the
+  idle share is mostly the ungated clock tree.
 * A quarter load spread one stream per group keeps all 16 C16I group gates open, all 8 word writes and
   all 8 connection reads per slot, so its fixed share is the largest. The per-stream gates under the
   group gates limit the stream flops and FIFO storage to the 8 enabled streams, and byte reads and
@@ -699,10 +702,6 @@ slow corner (1.08 V, 125 C), with the final layout's parasitics and each testben
   follow the work.
 * A quarter load of two whole groups closes 6 of 8 group gates on each side and writes only 2 words per
   slot.
-
-Full load is every stream running, every channel connected with broadcast, random payload, and the
-shadow page being written over SPI. Each figure comes from its own testbench run on the final netlist
-(the workload, the spread and the grouped quarter load, and idle).
 
 Verification
 ============

@@ -5,10 +5,10 @@ We ran the memory BIST on the routed netlist of the final layout, with the delay
 see that the BIST starts, runs through all eight macros and reports a pass per macro at the pads.
 ``make bist-gate`` does this in two steps:
 
-* The router reads the final database, extracts it with the kit's rules and writes one SDF per corner
-  from the kit's slow and fast Liberty of the cells, pads and SRAMs, timed with the ``bist`` mode
+* The router reads the final database, extracts it with the PDK's rules and writes one SDF per corner
+  from the PDK's slow and fast Liberty of the cells, pads and SRAMs, timed with the ``bist`` mode
   constraints (``flow/write_sdf.tcl``).
-* The simulator runs ``tests/bist_gate/bist_gate_tb.sv`` on the netlist with the kit's cell, pad and
+* The simulator runs ``tests/bist_gate/bist_gate_tb.sv`` on the netlist with the PDK's cell, pad and
   SRAM models and the bond pad model, once per corner with good macros and once with a stuck bit.
   The slow corner takes the late delays of its SDF and the fast corner the early ones.
 
@@ -19,8 +19,8 @@ the SDF found in the netlist, and the testbench's PASS line.
 Testbench
 ---------
 
-The testbench drives the pads only. It is written from the Brookite-TSI interface, sections SPI
-commands, Register map and Memory BIST:
+The testbench drives the pads only. It is written from the Brookite-TSI interface document,
+sections SPI commands, Register map and Memory BIST:
 
 * ``rst_n`` low for 100 CLK periods with the clocks running, then released a quarter period after a
   CLK edge.
@@ -35,9 +35,9 @@ commands, Register map and Memory BIST:
 Every command checks MISO for unknown bits and for ones outside the read data field. The stream pads
 must stay in high impedance throughout, since no stream is enabled.
 
-``BIST_RESULT`` holds one pass bit per macro, so the stuck bit run checks the whole byte: fail for the
-macro with the stuck bit and pass for the other seven. The stuck bit is bit 9 of word 517 of
-connection macro 2 (``BIST_RESULT`` bit 6), held at 0 in the kit's behavioural array of that instance
+``BIST_RESULT`` holds one pass bit per macro, so the stuck bit run checks the whole byte, with fail
+for the macro with the stuck bit and pass for the other seven. The stuck bit is bit 9 of word 517 of
+connection macro 2 (``BIST_RESULT`` bit 6), held at 0 in the PDK's behavioural array of that instance
 (``u_core.u_connection_memory.g_macro[2].u_macro.u_macro``).
 
 Clocks and SPI timing
@@ -102,10 +102,10 @@ From the slow corner's good run::
 
 The count from the accepted start to ``BIST_DONE`` is exact, because it is taken inside the core from
 the register file's start pulse to the BIST's done flop, and equals the 12,295 cycles of the
-Brookite-TSI specification, section Memories. Over SPI the pads resolve it only to one read: the last read that saw the BIST busy took its
-value 12,200 cycles after the last SCLK edge of the start command, and the first that saw it done
-12,376 cycles after. Both corners give the same figures, because the reads fall at the same CLK
-edges.
+Brookite-TSI specification, section Memories. Over SPI the pads resolve it only to one read. The last
+read that saw the BIST busy took its value 12,200 cycles after the last SCLK edge of the start
+command, and the first that saw it done 12,376 cycles after. Both corners give the same figures,
+because the reads fall at the same CLK edges.
 
 With ``BIST_STUCK_MACRO`` set to 1 (data bank 1, slow corner) ``BIST_RESULT`` read 0xFD, and with
 macro 4 and bit 63 of word 1000 held at 1 (fast corner) it read 0xEF, each as expected.
@@ -123,20 +123,20 @@ Missing netlist                                     the simulator cannot read it
 Layout in ``build/flow`` (RTL of b3398f4)           unknown ``ID``, ``STATUS`` and stream pads, FAIL
 ==================================================  =================================================
 
-The layout in ``build/flow`` predates 5f50153: the hashes in its stamps match the SPI bridge and
+The layout in ``build/flow`` predates 5f50153. The hashes in its stamps match the SPI bridge and
 constraints of b3398f4. The run reads unknown ``ID`` and ``STATUS`` and sees every stream pad go
 unknown at about 3 us, near the first frame start, without delays as well. That matches the unknown
-toggle copies behind the bridge's event gate that 5f50153 mended. That layout is not the RTL freeze, so it says nothing
-against the design, and ``make bist-gate`` on it is expected to pass once the flow in ``build/flow``
-is rebuilt.
+toggle copies behind the bridge's event gate that 5f50153 fixed. That layout is not the RTL freeze,
+so it says nothing against the design, and ``make bist-gate`` on it is expected to pass once the
+flow in ``build/flow`` is rebuilt.
 
 Not checked
 -----------
 
-* The enable arcs of the tristate pads are not applied, because the kit's pad model has no such path,
+* The enable arcs of the tristate pads are not applied, because the PDK's pad model has no such path,
   so pad enables switch without delay. The bond pads and antenna diodes in the SDF are not in the
   Verilog netlist and carry no logic.
-* The kit's SRAM models list their own timing violations but do not corrupt data on one.
+* The PDK's SRAM models list their own timing violations but do not corrupt data on one.
 * The fixed phases of the clocks leave the synchronizers' metastable cases out. The crossings are
   bounded by ``set_max_delay`` alone, so a later layout could put a crossing path into a capture
   window at these phases. Such a violation fails the run and must be read before the layout is

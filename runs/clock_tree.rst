@@ -3,8 +3,8 @@ Clock trees against the idle and quarter-load ratios
 
 The gating in the RTL met every power ratio on the synthesized netlist (idle 6.4%, quarter_spread
 36.9%, quarter_grouped 31.5% of full load), but with the clock trees and parasitics of the routed
-layout all three were over the specification's limits. We measured standard-cell power with the
-testbench's own windows on the layout's netlist and parasitics at the typical corner.
+layout all three were over the specification's limits. We measured standard-cell power in the
+testbench's windows on the layout's netlist and parasitics at the typical corner.
 
 Cause
 -----

@@ -1,7 +1,7 @@
 Last sign-off runs
 ==================
 
-Two runs judge the state of this landing.
+Two runs give the final sign-off state.
 
 * Whole run on the layout built from b3398f4 (seal ring, fill, shift clocks per pin, scan
   multiplexer). Every check ran, the decks included.
@@ -25,7 +25,7 @@ Whole run (b3398f4)
     FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 35 pins over; worst u_pad_e_sto0.u_cell/pad 1.025e+04 fF (at most 1e+04)
     SIGNOFF FAIL brookite (not signed off): 26 passed; failed: drc, electrical, exceptions, record
 
-The false path was left over from the scan output term that the kit multiplexer removed,
+The false path was left over from the scan output term that the PDK multiplexer removed,
 and was dropped in 1f2a6ff.
 
 Groups run (5f50153)
@@ -65,5 +65,5 @@ What was not checked
 --------------------
 
 * DRC and LVS on the 5f50153 layout, whose cells differ from b3398f4 only in the SPI bridge.
-* The power ratios on the 5f50153 layout; the bridge change adds one gate and two flops.
+* The power ratios on the 5f50153 layout. The bridge change adds one gate and two flops.
 * The figures are not recorded in ``signoff.csv`` yet.

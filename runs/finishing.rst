@@ -46,14 +46,14 @@ SPI enable path
 ``cs_n`` to the ``miso`` pad enable has 6.5 ns after the 20 ns input delay, the 22 ns output delay
 and 1.5 ns of uncertainty. The input pad takes 1.30 ns with the 1 ns edge, the enable of the
 tristate pad into 10.25 pF takes 4.64 ns, and the buffer and inverter between them 0.25 ns. Both
-cells already sit in the first row, beside the south pads. The flow's constraints hold ``miso``
+cells are already placed in the first row, beside the south pads. The flow's constraints hold ``miso``
 0.2 ns tighter, so that repair keeps them that way.
 
 Electrical
 ----------
 
 The 35 tristate pad pins carry the board's 10 pF and their own 0.25 pF, against delay tables that
-end at 10 pF. Every tristate and bidirectional pad of the kit, at 4, 16 and 30 mA, ends its tables
+end at 10 pF. Every tristate and bidirectional pad of the PDK, at 4, 16 and 30 mA, ends its tables
 at 10 pF. The 30 mA pad has 0.34 pF of its own, so it would read 10.34 pF. The board load is the
 specification's and stays, so this stays open.
 
@@ -74,23 +74,23 @@ listed by its lanes and the FIFO write pointer as a synchroniser. The rest ran f
 a scan chain to its stream pad, from ``dout_q[12]`` and ``bit_count[0]`` on one layout and from
 ``u_rx_writer.g_lane[2].lane_q[1]`` on the next. Synthesis had built the scan output selector with a
 consensus term (scan and stream data) that ``test_mode`` did not reach. Since the selector became one
-kit multiplexer, ``test_mode`` reaches every term, so that crossing has no entry. The layouts here
+PDK multiplexer, ``test_mode`` reaches every term, so that crossing has no entry. The layouts here
 were built before that change, and the check has not been run on a layout with it.
 
 Seal ring and fill
 ------------------
 
-``flow/finish_gds.py`` adds the kit's seal ring, flat in the top cell, and then fill on Activ and
+``flow/finish_gds.py`` adds the PDK's seal ring, flat in the top cell, and then fill on Activ and
 Metal1 to Metal5, also in the top cell. Activ fill stays 1.5 um outside every cell, and metal fill
 stays off the pads and bond pads. Metal1 fill runs one box per row between the rails. The rows also
 use the wider fill cells now, which carry dummy Activ and GatPoly. The fill runs in horizontal bands
-side by side, one per core of ``NUM_CORES``. It took 6 minutes in four bands and 16 in two on the
-shared machine, with about 1.5 million boxes. The seal ring is added in a run of its own before
-them, because two runs that load the kit's PCell library at the same moment can miss it.
+side by side, one per core of ``NUM_CORES``. It took 6 minutes in four bands and 16 in two, with
+about 1.5 million boxes. The seal ring is added in a run of its own before them, because two runs
+that load the PDK's PCell library at the same moment can miss it.
 TopMetal1 and TopMetal2 get no fill, because they hold 28% against the 25% minimum, and the
 TopMetal2 spacing check passes on the finished GDS.
 
-With the first fill pattern LVS passed (24 of 24 items) and the kit's density rules for Activ,
+With the first fill pattern LVS passed (24 of 24 items) and the PDK's density rules for Activ,
 GatPoly and Metal1 were met. Metal2 held 30.9% of the die against 35%, and 800 um windows in the
 core held 19% to 25% of Metal2 to Metal5 against 25%, most of them over the macros::
 
@@ -120,6 +120,6 @@ Other pins over capacitance (slow)         4                4
 ``ode`` enable paths (own script)          none             34 of 34 met
 =========================================  ===============  ===============
 
-The ``ode`` script fails, as it should, on a copy of the constraints without ``-probe``: every
+The ``ode`` script fails, as it should, on a copy of the constraints without ``-probe``. Every
 ``sto`` port then loses its timed path from the enable flop (32 of 34 outputs). Its worst met port
 is ``sto[24]``, 9.77 ns from the C16I edge against 10.5 ns.

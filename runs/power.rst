@@ -2,7 +2,7 @@ Power at the slow and typical corners
 =====================================
 
 Brookite-TSI's power targets are ratios of standard-cell power to full load: at most 15% at idle
-and at most 40% at quarter load, from the Brookite-TSI specification (Budgets, Power). We hold them
+and at most 40% at quarter load, from the Brookite-TSI specification, section Power. We hold them
 at the slow corner (``slow_1p08V_125C``) and list the typical corner (``typ_1p20V_25C``) beside it.
 The macros and the pads are reported on their own and are not part of any ratio.
 
@@ -26,7 +26,7 @@ Wall time                 4 min 3 s, 2 threads in every step
 ========================  =====================================================================
 
 ``make power-reports`` records the activity once for each testbench run (workload, quarter_spread,
-quarter_grouped, idle). The RTL run gives the window from the bench's FIGURE lines, and the layout
+quarter_grouped, idle). The RTL run gives the window from the testbench's FIGURE lines, and the layout
 netlist is then simulated from the start of that window and stopped at its end. The windows were the
 same as the bench figures of the sign-off run (full load 502,624 to 877,623 ns, quarter loads
 252,625 to 377,625 ns, idle 2,626 to 127,625 ns). The timer then runs once for each corner on that
@@ -35,7 +35,7 @@ in every run.
 
 A report gives clock network, sequential, combinational and leakage power, which add up to the
 standard-cell total. The first three are internal and switching power, and leakage is that of all
-standard cells. Clock is the cells of the clock trees and gates, and the flops' own clock pins count
+standard cells. Clock is the cells of the clock trees and gates, and the flops' clock pins count
 as sequential. ``make measure-power-ratios`` reads the eight reports and prints the tables below.
 
 Results
@@ -163,7 +163,7 @@ Open and unchecked
 * The fast corner was not measured. Activity comes from one seed of each testbench run.
 * The window comes from an RTL run of the checkout's RTL, not of the layout's commit. The windows
   matched the sign-off run's bench figures, so they belong to this layout.
-* Pad power comes from the bench's pin activity and is larger at idle than at full load. It is not
+* Pad power comes from the testbench's pin activity and is larger at idle than at full load. It is not
   part of any target and was not examined further.
-* The figures in the project README and in the last sign-off record come from the layout of commit
-  b3398f4 at the typical corner (quarter_spread 45.2% there).
+* The figures in the Brookite-TSI overview and in the record Last sign-off runs come from the layout
+  of commit b3398f4 at the typical corner (quarter_spread 45.2% there).

@@ -1,10 +1,10 @@
 Clock gating against the quarter-load ratio
 ===========================================
 
-The plan's gates (root, group and stream gates on C16I, one gate per clk unit) left the
-quarter loads far above the specification's 40% of full load. We measured standard-cell
-power with the testbench's own windows on the synthesized netlist, at the typical corner,
-without parasitics or clock tree.
+The gates as first planned (root, group and stream gates on C16I, one gate per clk unit)
+left the quarter loads far above the specification's 40% of full load. We measured
+standard-cell power in the testbench's windows on the synthesized netlist, at the typical
+corner, without parasitics or clock tree.
 
 Cause
 -----
@@ -34,7 +34,7 @@ Figures
 ================  ==========  =============  ==============  ========
 Synthesized run   Full load   Idle           quarter_spread  grouped
 ================  ==========  =============  ==============  ========
-plan's gates      5.24 mW     6.4%           72.1%           42.8%
+planned gates     5.24 mW     6.4%           72.1%           42.8%
 first round       2.58 mW     9.4%           43.5%           35.2%
 second round      2.44 mW     6.4%           36.9%           31.5%
 ================  ==========  =============  ==============  ========
@@ -44,6 +44,6 @@ Open
 
 On the routed layout of the second round, with the clock tree and parasitics, full load
 was 4.90 mW, idle 36.0%, quarter_spread 59.5% and quarter_grouped 54.8%. The free clk
-tree alone took 1.50 mW at every load: 127 large buffers that delay the 34 sinks on the
+tree alone took 1.50 mW at every load, in 127 large buffers that delay the 34 sinks on the
 free root to the latency of the deep gated leaves (about 3 ns). The tree is the subject of
-the clock tree record.
+the run record Clock trees against the idle and quarter-load ratios.
