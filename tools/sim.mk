@@ -85,3 +85,35 @@ bench-all: $(BENCH_BINARY)
 # Vectors from the reference model, committed under tests/cases
 crosscheck-vectors:
 	python3 tests/make_crosscheck.py
+
+# FIFO POINTER UNIT TEST IN POPPY
+
+POINTER_DIR ?= build/unit/fifo_pointer
+POINTER_DEPTHS ?= 2 3 4 5 6 7 8
+POINTER_THREADS ?= 2
+POINTER_SOURCES ?= rtl/clock_gate.sv rtl/synchronizer.sv rtl/fifo_pointer.sv tests/unit/fifo_pointer_tb.sv
+# Expanded late, so that the default PDK_ROOT of the Makefile applies
+POINTER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+POINTER_MODELS = $(POINTER_KIT)/sg13g2_udp.v $(POINTER_KIT)/sg13g2_stdcell.v
+
+# Lint findings under Verilator's rules fail the build
+POPPY_POINTER = poppy sim --top fifo_pointer_tb --timescale 1ns/1ps -nospecify --verilator-lints -W all \
+  --threads $(POINTER_THREADS) --build-threads $(POINTER_THREADS) --cache $(POINTER_DIR)/poppy_cache \
+  $(addprefix -v ,$(POINTER_MODELS)) $(POINTER_SOURCES)
+
+.PHONY: pointer-test
+
+# Each depth is built and run on its own. It passes with a zero exit and its own PASS line.
+pointer-test:
+	@command -v poppy > /dev/null || { echo "FAIL: poppy not found"; exit 1; }
+	mkdir -p $(POINTER_DIR)
+	@failed=0; for depth in $(POINTER_DEPTHS); do \
+	  log=$(POINTER_DIR)/depth$$depth.log; status=0; \
+	  $(POPPY_POINTER) -G DEPTH=$$depth --seed $(SEED) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^fifo_pointer_tb DEPTH=$$depth: PASS" $$log; then \
+	    echo "DEPTH=$$depth PASS"; \
+	  else \
+	    tail -n 20 $$log; echo "DEPTH=$$depth FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$(( $(words $(POINTER_DEPTHS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
