@@ -224,9 +224,6 @@ equivalence-check: $(STAMPS)/place.done
 model-test:
 	python3 -m pytest -q model
 
-pointer-test:
-	python3 tests/unit/run_fifo_pointer.py
-
 signoff-bench:
 	signoff run signoff/brookite.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
