@@ -209,8 +209,8 @@ module registers (
       if (write_tx_high & ~bist_active) begin
         tx_request[31:16] <= register_write_data;
       end
-      // Every stream is written at a fixed slice. Yosys writes a slice at a variable offset out as
-      // a part-select from a negative base, which Verilator evaluates wrongly.
+      // Every stream is written at a fixed slice. Synthesis writes a slice at a variable offset
+      // out as a part-select from a negative base, which the simulator evaluates wrongly.
       for (int i = 0; i < 32; i++) begin
         if (delay_field_accept[i % 4] && delay_group == 3'(i / 4)) begin
           bit_delay[3 * i +: 3] <= register_write_data[4 * (i % 4) +: 3];
