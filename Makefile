@@ -21,9 +21,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 PLACED_DEF := $(FLOW_WORK)/brookite_placed.def
 FINAL_DEF := $(FLOW_WORK)/brookite_final.def
 MODES := func shift bist
-
 include flow/handoff.mk
 include scripts/pinout.mk
+
 # INPUTS BY STAGE
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -232,10 +232,10 @@ test: model-test pointer-test signoff-bench
 ci: test place equivalence-check early
 
 # SIGN-OFF
-SIGNOFF_FLAGS ?=
 
 # The sign-off command first, then the project's own checks of what it does not measure.
 .PHONY: signoff own-checks
+SIGNOFF_FLAGS ?=
 signoff: $(STAMPS)/finish.done
 	signoff run signoff/brookite.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
