@@ -233,12 +233,13 @@ ci: test place equivalence-check early
 
 # SIGN-OFF
 
-# The sign-off command first, then the project's own checks of what it does not measure.
+# The sign-off command first, then the project's own checks of what it does not measure. The own
+# checks run on past a failing one, so that a listed miss hides none of the others.
 .PHONY: signoff own-checks
 SIGNOFF_FLAGS ?=
 signoff: $(STAMPS)/finish.done
 	signoff run signoff/brookite.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) -k --no-print-directory own-checks
 
 own-checks: scan-shift reset-sim measure
 
