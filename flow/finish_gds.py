@@ -25,7 +25,11 @@ SEAL_CLEARANCE_UM = 6.0
 ACTIV = 1
 GATPOLY = 5
 CONT = 6
+NSD = 7
+PSD = 14
+SAL_BLOCK = 28
 NWELL = 31
+NBURIED = 32
 EDGE_SEAL = 39
 TRANS = 26
 NO_METAL_FILL = 160
@@ -37,28 +41,36 @@ ROW_HEIGHT_UM = 3.78
 RAIL_HALF_UM = 0.22
 
 # Fill patterns: layer, box width and height, pitch in x and y, grid offset in y, clearance to
-# the layer's own shapes, whether cells keep it out, and whether macros keep it out.
-#   Activ squares stay outside every cell, 1.5 um from its outline, which covers AFil.c and AFil.d.
+# the layer's own shapes and to the other layers named, whether cells keep it out, whether
+# macros keep it out, and whether a box is cut to the free area or dropped where it does not fit.
+#   Activ and GatPoly stay outside every cell, 1.5 um from its outline, which covers AFil.c,
+#   AFil.d, GFil.d and GFil.e. They share one 5 um grid in alternate strips 0.4 um apart, so no
+#   GatPoly fill crosses Activ fill.
 #   Metal1 runs one box per row between the rails, 0.87 um from each rail.
-#   Metal2 fills more densely than Metal3 to Metal5, which already hold a third of their area.
+#   Metal2 to Metal5 squares are cut to the free area and kept where at least 1 um wide, because
+#   whole squares seldom fit between the routes over the logic. Metal4 and Metal5 take smaller
+#   squares, since they already hold a third of their area.
 #   Metal5 also fills over the macros, which end at Metal4, so that their 800 um windows reach 25%.
-# Each metal gets a second pass of small squares in the gaps that the first one leaves.
 FILLS = [
-    dict(name="Activ", layer=ACTIV, width=4.0, height=4.0, pitch_x=5.0, pitch_y=5.0, offset_y=0.0,
-         clearance=1.5, outside_cells=True, over_macros=False, also=[GATPOLY, CONT, NWELL, TRANS]),
+    dict(name="Activ", layer=ACTIV, width=4.5, height=2.6, pitch_x=5.0, pitch_y=5.0, offset_y=0.0,
+         clearance=1.5, outside_cells=True, over_macros=False, cut=False, also=[GATPOLY, CONT, NWELL, NBURIED, TRANS]),
+    dict(name="GatPoly", layer=GATPOLY, width=4.1, height=1.6, pitch_x=5.0, pitch_y=5.0, offset_y=3.0,
+         clearance=1.5, outside_cells=True, over_macros=False, cut=False,
+         also=[ACTIV, CONT, NSD, PSD, SAL_BLOCK, NWELL, NBURIED, TRANS]),
     dict(name="Metal1", layer=8, width=4.0, height=1.6, pitch_x=5.0, pitch_y=ROW_HEIGHT_UM,
-         offset_y=RAIL_HALF_UM + 0.87, clearance=0.6, outside_cells=False, over_macros=False, also=[TRANS]),
+         offset_y=RAIL_HALF_UM + 0.87, clearance=0.6, outside_cells=False, over_macros=False, cut=False, also=[TRANS]),
     dict(name="Metal2", layer=10, width=3.0, height=3.0, pitch_x=4.0, pitch_y=4.0, offset_y=0.0,
-         clearance=0.6, outside_cells=False, over_macros=False, also=[TRANS]),
-    dict(name="Metal3", layer=30, width=2.5, height=2.5, pitch_x=4.0, pitch_y=4.0, offset_y=0.0,
-         clearance=0.6, outside_cells=False, over_macros=False, also=[TRANS]),
+         clearance=0.6, outside_cells=False, over_macros=False, cut=True, also=[TRANS]),
+    dict(name="Metal3", layer=30, width=3.0, height=3.0, pitch_x=4.0, pitch_y=4.0, offset_y=0.0,
+         clearance=0.6, outside_cells=False, over_macros=False, cut=True, also=[TRANS]),
     dict(name="Metal4", layer=50, width=2.5, height=2.5, pitch_x=4.0, pitch_y=4.0, offset_y=0.0,
-         clearance=0.6, outside_cells=False, over_macros=False, also=[TRANS]),
+         clearance=0.6, outside_cells=False, over_macros=False, cut=True, also=[TRANS]),
     dict(name="Metal5", layer=67, width=2.5, height=2.5, pitch_x=4.0, pitch_y=4.0, offset_y=0.0,
-         clearance=0.6, outside_cells=False, over_macros=True, also=[TRANS]),
+         clearance=0.6, outside_cells=False, over_macros=True, cut=True, also=[TRANS]),
 ]
-GAP_FILL = dict(width=1.0, height=1.0, pitch_x=2.0, pitch_y=2.0, offset_y=0.0)
-GAP_FILL_SPACE_UM = 0.6
+# Cut metal fill shapes, as M2Fil.a1 and M2Fil.b ask
+MINIMUM_FILL_WIDTH_UM = 1.0
+MINIMUM_FILL_SPACE_UM = 0.42
 
 # Metal fill stays off the pads, bond pads and SRAM macros, whose own metal is final.
 PAD_MASTERS = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
@@ -145,6 +157,9 @@ def fill_band(layout, top, die, inside, band):
     origin_y = row_origin(layout, top)
     tile_size = int(round(TILE_UM / dbu))
     halo_reach = int(round(max(fill["clearance"] + max(fill["width"], fill["height"]) for fill in FILLS) / dbu))
+    minimum_width = int(round(MINIMUM_FILL_WIDTH_UM / dbu))
+    minimum_space = int(round(MINIMUM_FILL_SPACE_UM / dbu))
+    half_width = minimum_width // 2
     counts = {fill["name"]: 0 for fill in FILLS}
     targets = {fill["name"]: layout.layer(fill["layer"], FILL_DATATYPE) for fill in FILLS}
     no_fill = {fill["name"]: [index for index in layer_indexes(layout, fill["layer"])
@@ -191,10 +206,18 @@ def fill_band(layout, top, die, inside, band):
                 for index in no_fill[fill["name"]]:
                     blocked.insert(top.begin_shapes_rec_touching(index, halo))
                 free -= blocked
-                chosen = grid_boxes(tile, fill, origin_y, dbu).inside(free)
-                if fill["name"] not in ("Activ", "Metal1"):
-                    gaps = free - chosen.sized(int(round(GAP_FILL_SPACE_UM / dbu)))
-                    chosen += grid_boxes(tile, GAP_FILL, 0, dbu).inside(gaps)
+                boxes = grid_boxes(tile, fill, origin_y, dbu)
+                if fill["cut"]:
+                    # Opening by half the minimum width drops the slivers, and the AND keeps every
+                    # piece within its own square. The opening can still leave a diagonal neck or
+                    # two pieces closer than the fill spacing, and those pieces are dropped.
+                    pieces = boxes & free
+                    chosen = pieces.sized(-half_width).sized(half_width) & pieces
+                    faults = chosen.width_check(minimum_width).polygons(1)
+                    faults += chosen.space_check(minimum_space).polygons(1)
+                    chosen = chosen.not_interacting(faults)
+                else:
+                    chosen = boxes.inside(free)
                 shapes.append((targets[fill["name"]], chosen))
                 counts[fill["name"]] += chosen.count()
     return shapes, counts
