@@ -617,6 +617,9 @@ Power grid
 The core is fed only from the four core supply pairs, one per side.
 
 * A core ring and straps on TopMetal1 and TopMetal2.
+* One strap from the ring to the core rail of each core supply pad, VDD on TopMetal2 and VSS on
+  TopMetal1 where it passes under the VDD ring. The ring is joined to the pad ring nowhere else, and
+  the IR analysis is fed at one point on each of these straps.
 * Followpins on Metal1.
 * Metal5 straps over the SRAMs, down to their Metal4 supply pins. Signals use Metal1 to Metal5, and
   Metal5 is used by the grid as well over the SRAMs.

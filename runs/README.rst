@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Slack is the worst over the modes at the slow
 corner for setup and over the slow and fast corners for hold, in ns; overflow is the global
 router's count of tracks short after its last pass; DRC counts the router's violations after
-detailed routing; area is the standard-cell area of the routed core without fill: 0.568 mm2 in the whole
-sign-off run and 0.562 mm2 in the last one.
+detailed routing; area is the standard-cell area of the routed core without fill: 0.568 mm2 in the
+whole sign-off run of b3398f4, 0.562 mm2 in the groups run of 5f50153 and 0.600 mm2 in the release
+run.
 
 =====================  ===========  =========  ==========  ==========  ==========  =====  ==========  ================
 Run                    RTL          Stage      WNS         TNS         Hold        Over.  DRC         Record
@@ -17,10 +18,16 @@ clock tree trials      5c01768      cts/route  +0.459      0           +0.047   
 finishing              fe71c02      GDS        +0.313      0           +0.042      n/r    0           finishing
 whole sign-off         b3398f4      GDS        +0.315      0           +0.020      n/r    0           final_signoff
 groups sign-off        5f50153      GDS        +0.315      0           +0.016      n/r    0           final_signoff
+power, two corners     5f50153      GDS        n/a         n/a         n/a         n/a    n/a         power
+memory BIST, timed     5f50153      GDS        +0.574      0           +0.029      n/r    n/r         bist
+supply feed, ECO       191ac76 [3]  GDS        +0.321      0           +0.085      n/r    0           closure
+density                191ac76 [3]  GDS        +0.321      0           +0.085      n/r    0           density
+release 1.0            2dd3638      GDS        +0.321      0           +0.085      n/r    0           release_1_0
 =====================  ===========  =========  ==========  ==========  ==========  =====  ==========  ================
 
 [1] before hold repair, at the SRAM input pins. [2] at sign-off, mosi into the SPI shift
-register, fast corner. n/r: not recorded for that run.
+register, fast corner. [3] frozen RTL, with the flow and fill of the working tree at the time.
+n/r: not recorded for that run.
 
-The figures of the whole sign-off runs are in ``signoff.csv`` once a run is recorded, and
-excerpts of their reports are in the records.
+The figures of the release run are in ``signoff.csv``, which the sign-off command writes with
+``--record`` and compares on later recorded runs. Excerpts of the reports are in the records.
