@@ -59,6 +59,13 @@ and on the release layout it passed::
 
     feed_points: PASS every core supply pad is joined to the ring and fed at one source
 
+Sign-off writes each segment's current but does not judge current density.
+``make measure-current-density``, run on the release run's files after it, holds the largest
+segment current of each layer, at 1.25 times full load, to the narrowest supply wire of that layer
+times the technology LEF's DC limit, and each via to one cut. The highest shares are 10.6% on the
+Metal1 followpins and 9.5% in a Via1 to Via4 stack, and the TopMetal straps carry at most 1.86 mA
+against 128 mA. With one Metal1 segment's current raised twenty times the check failed (213%).
+
 ===========================  =============================  ===============================
 Figure                       Before (5f50153 layout)        After (release run)
 ===========================  =============================  ===============================
@@ -215,6 +222,4 @@ Not checked
   no gate area.
 * Power at the fast corner, and activity from more than one seed of each testbench run.
 * Glitch power, since the activity comes from runs without cell delays.
-* Current density of the grid and the straps, which sign-off does not judge. The straps are sized
-  by hand above.
 * The record check compares figures only from the next recorded run on.

@@ -71,11 +71,15 @@ feed points (own)                      pass, 4 per net
 shift false paths (own)                pass, SCE held at 1 on 5,718 flops and 522 gates
 C16I insertion and skew (own)          pass, 2.732 ns and 0.166 ns at the slow corner
 gating share (own)                     pass, 99.1%
+supply current density (own) [1]       pass, at most 10.6% of the DC limit
 power ratios (own)                     fail, quarter_spread 45.3% (idle 12.3%, grouped 39.3%)
 TopMetal2 spacing (own)                pass, 0 violations
 ode enable paths (own)                 pass, 34 outputs
 memory BIST on the netlist (own)       pass, slow and fast, good and stuck bit
 =====================================  =======================================================
+
+[1] Run on the release run's files after it, with ``make measure-current-density``, which was
+added then.
 
 The hand-off views are listed in the Brookite-TSI integration notes, section Hand-off views.
 ``make handoff`` built all 13 of them from the release database.
@@ -88,7 +92,7 @@ What the run did not check
   not count 1,057 markers where a bond pad meets its pad cell.
 * Antennas on the inputs of the bond pads and of the tristate pads, which the LEF gives no gate
   area.
-* Glitch power, power at the fast corner, and current density in the grid.
+* Glitch power and power at the fast corner.
 * The record item compares the figures from the next recorded run on. This run wrote them.
 * The hand-off views are not judged by sign-off (no ``[[rebuilt]]`` entry). Their own checks are
   that make fails on a missing or empty view.

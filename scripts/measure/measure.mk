@@ -38,10 +38,10 @@ define measure_run
 	$(3) > $(2) 2>&1 || status=1; grep -h '^$(1):' $(2) || { tail -5 $(2); status=1; };
 endef
 
-.PHONY: measure measure-feed-points measure-shift-false-paths measure-c16i-insertion measure-tm2-spacing measure-gating-share power-reports measure-power-ratios \
+.PHONY: measure measure-feed-points measure-current-density measure-shift-false-paths measure-c16i-insertion measure-tm2-spacing measure-gating-share power-reports measure-power-ratios \
 	measure-clock-slew measure-ir-map measure-ode-enable-paths
 
-measure: measure-feed-points measure-shift-false-paths measure-c16i-insertion measure-tm2-spacing measure-gating-share measure-power-ratios measure-clock-slew \
+measure: measure-feed-points measure-current-density measure-shift-false-paths measure-c16i-insertion measure-tm2-spacing measure-gating-share measure-power-ratios measure-clock-slew \
 	measure-ir-map measure-ode-enable-paths
 
 # C16I INSERTION AND SKEW
@@ -64,6 +64,15 @@ measure-ode-enable-paths:
 		MEASURE_SPEF=$(MEASURE_PARASITICS)/slow_1p08V_125C.spef MEASURE_SDC=$(MEASURE_CONSTRAINTS)/func.sdc \
 		MEASURE_LIBS="$(call measure_libs,slow_1p08V_125C)" SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C \
 		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/ode_enable_paths.tcl) \
+	exit $$status
+
+# SUPPLY CURRENT DENSITY
+# Sign-off's segment currents against the technology LEF's DC limits, at 1.25 times full load.
+measure-current-density:
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	$(call measure_run,current_density,$(MEASURE_DIR)/current_density.log,\
+		$(MEASURE_OPENROAD) -python -exit scripts/measure/current_density.py --ir $(MEASURE_IR) \
+		--def $(MEASURE_DEF) --lef $(MEASURE_LEFS)) \
 	exit $$status
 
 # SHIFT FALSE PATHS
