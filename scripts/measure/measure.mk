@@ -38,7 +38,7 @@ define measure_run
 	$(3) > $(2) 2>&1 || status=1; grep -h '^$(1):' $(2) || { tail -5 $(2); status=1; };
 endef
 
-.PHONY: measure measure-feed-points measure-current-density measure-shift-false-paths measure-c16i-insertion measure-tm2-spacing measure-gating-share power-reports power-split stage-power measure-power-ratios \
+.PHONY: cell-budget measure measure-feed-points measure-current-density measure-shift-false-paths measure-c16i-insertion measure-tm2-spacing measure-gating-share power-reports power-split stage-power measure-power-ratios \
 	measure-clock-slew measure-ir-map measure-ode-enable-paths
 
 measure: measure-feed-points measure-current-density measure-shift-false-paths measure-c16i-insertion measure-tm2-spacing measure-gating-share measure-power-ratios measure-clock-slew \
@@ -145,6 +145,31 @@ measure-power-ratios: power-reports
 		$(MEASURE_PYTHON) scripts/measure/power_ratios.py --reports $(MEASURE_POWER_DIR) \
 		--corners $(MEASURE_POWER_CORNERS) --limit-corner $(MEASURE_POWER_LIMIT_CORNER) \
 		--netlist $(MEASURE_NETLIST) --parasitics $(MEASURE_PARASITICS)) \
+	exit $$status
+
+# CELL BUDGET
+# The router lists every stage's instances. The hold chains are then timed on the final layout in
+# every mode at the slow and fast corners, and the script adds up both splits.
+BUDGET_RESULTS ?= $(RESULTS)
+BUDGET_STAGES ?= 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route_before_eco 5_route 6_final
+BUDGET_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+BUDGET_DIR ?= $(MEASURE_DIR)/budget
+BUDGET_HOLD = $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(BUDGET_CORNERS),$(BUDGET_DIR)/hold.$(mode).$(corner).tsv))
+cell-budget:
+	@mkdir -p $(BUDGET_DIR); status=0; \
+	$(foreach stage,$(BUDGET_STAGES),$(call measure_run,cell_budget,$(BUDGET_DIR)/$(stage).log,\
+		BUDGET_DB=$(BUDGET_RESULTS)/$(stage).odb BUDGET_REPORT=$(BUDGET_DIR)/$(stage).cells \
+		$(MEASURE_ROUTER) -no_splash -exit scripts/measure/cell_budget.tcl)) \
+	$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(BUDGET_CORNERS),\
+		$(call measure_run,hold_paths,$(BUDGET_DIR)/hold.$(mode).$(corner).log,\
+		MEASURE_MODE=$(mode) MEASURE_CORNER=$(corner) MEASURE_HOLD_PATTERN='hold*' MEASURE_DB=$(MEASURE_DB) \
+		MEASURE_SDC=$(MEASURE_CONSTRAINTS)/$(mode).sdc MEASURE_SPEF=$(MEASURE_PARASITICS)/$(corner).spef \
+		MEASURE_LIBS="$(call measure_libs,$(corner))" MEASURE_REPORT=$(BUDGET_DIR)/hold.$(mode).$(corner).tsv \
+		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/hold_paths.tcl))) \
+	[ $$status = 0 ] || exit 1; \
+	$(call measure_run,cell_budget,$(BUDGET_DIR)/budget.log,\
+		$(MEASURE_PYTHON) scripts/measure/cell_budget.py --listings $(BUDGET_STAGES:%=$(BUDGET_DIR)/%.cells) \
+		--hold $(BUDGET_HOLD) --output $(BUDGET_DIR)/cell_budget.rst) \
 	exit $$status
 
 # POWER SPLIT BY UNIT
