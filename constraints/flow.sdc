@@ -26,6 +26,21 @@ if {[llength $scan_data_pins]} {
   set_false_path -setup -from $scan_inputs -to $scan_data_pins
 }
 
+# SCAN ENABLE HOLD
+
+# scan_en is held constant by case analysis in func, shift and bist, so no mode that is signed
+# off times a transition of it. It is timed against clk here only to have its buffer tree built,
+# and its hold check would put delay cells into that tree for nothing.
+set_false_path -hold -from [get_ports scan_en]
+
+# SRAM HOLD MARGIN
+
+# The SRAM input paths read up to 0.15 ns shorter after extraction than in the repair's estimate,
+# so the SRAM clock pins carry 0.15 ns more hold uncertainty than the clocks' own. Paths between
+# registers keep the flow's small margin, and the routed repair settles them on extracted wires.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.2 $sram_clock_pins
+
 # SPI ENABLE PATH
 
 # cs_n to the miso pad enable leaves 6.5 ns after the 20 ns input and 22 ns output delays, of

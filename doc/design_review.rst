@@ -320,3 +320,111 @@ specification and the change in hand. Findings that share one answer are merged.
        the script does. The 25th gate is the SPI bridge's settle gate. The cell counts in the
        specification come from the release 1.1 run.
      - reading against the release 1.1 records
+
+Hold, SRAM clock and scan order change
+======================================
+
+Hold repair was moved to its causes for release 1.2 (runs/layout_quality.rst): a small margin
+everywhere with the SRAM inputs' own margin in the flow constraints, no hold check on ``scan_en``,
+the scan chains ordered by clock branch after the tree, and the SRAMs clocked ahead of their pin
+registers. The changes to SRAM clocks, Hold and Test modes were reviewed with only the
+specification and the change in hand. Findings that share one answer are merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SC-1
+     - The SRAM inputs need the most hold at the slow corner, while the advance is bounded at the
+       fast corner.
+     - blocks function
+     - None in the plan. Hold repair runs at the slow and fast corners, and sign-off times hold at
+       all three. The lead grows with the corner, as the input hold does.
+     - sign-off slack check (func, shift, bist, three corners); cell budget (binding corner of each
+       SRAM class)
+   * - SC-2
+     - In shift, a chain link from an early free-root synchronizer or between gated branches misses
+       hold.
+     - blocks testability
+     - None in the plan. The flow constraints leave ``scan_en`` free, so every chain link is timed
+       for hold in the repair, and the reorder runs before it.
+     - sign-off slack check (shift, hold, three corners); scan shift simulation through the eight
+       chains on the final netlist
+   * - SC-3
+     - No mode times a ``scan_en`` transition, so a tester that moves it near a clock edge could
+       capture scan data.
+     - blocks testability
+     - Fixed in the documents: the test program changes ``scan_en`` only with the tester clocks
+       stopped, at least one tester period from any clock edge (Test modes, Hold and the
+       integration notes). No capture mode is specified, and at-speed capture is not planned.
+     - measure-shift-false-paths (``scan_en`` held by case analysis); not checked on a tester
+   * - SC-4
+     - The clock pins of one SRAM can move by different amounts, so ports A and B, or the
+       functional and BIST clocks, lose their alignment.
+     - timing risk
+     - Partly fixed: the pins that share a leaf (functional and BIST clock of a port) move together
+       onto one buffer. The ports of a data bank hang on different gates and move apart. The SRAM
+       models give no arc between the port clocks, and the BIST enable is static while a port runs.
+     - sign-off slack check (func and bist); memory BIST on the final netlist with SDF at slow and
+       fast
+   * - SC-5
+     - An SRAM pin hung on an upstream buffer or a gate output slows the other sinks there and may
+       get a slow edge.
+     - timing risk
+     - Fixed: each moved pin group has its own 2x buffer. It stands at the SRAM pin, because at the
+       tap its long wire gave the SRAM a 0.34 ns slower edge and a 0.53 ns hold time in a trial. The
+       free-root check of arrivals ran before the move.
+     - clock slew check (every clock pin, three corners); sign-off electrical check; sign-off slack
+       check
+   * - SC-6
+     - The larger lead at the slow corner can cost setup on long SRAM input paths, and the read
+       path loses hold margin.
+     - timing risk
+     - None in the plan. Setup at the slow corner and hold at every corner are signed off in every
+       mode.
+     - sign-off slack check (func, shift, bist, three corners)
+   * - SC-7
+     - The 0.2 ns pin uncertainty rests on a gap measured before the move, and the cells of the
+       routed repair get no fresh extraction.
+     - timing risk
+     - Fixed in part: the routed repair sets the SRAM pins back to their clock's uncertainty, and
+       the pin value replaces the clock's. Sign-off extracts the final layout again and times it.
+     - sign-off parasitics and slack checks
+   * - SC-8
+     - The order of the steps after the tree is not fixed, so an SRAM can be left without a tap.
+     - timing risk
+     - Fixed: the order is free-root rebuild, chain reorder, SRAM move, then repair, and the flow
+       logs each pin group's tap and lead, or that it stays.
+     - clock-tree stage log of the release run
+   * - SC-9
+     - A hold miss at an SRAM input shows only in timing, and the functional ports are not run at
+       speed on silicon.
+     - timing risk
+     - None in the plan. Sign-off times every mode at three corners on extracted parasitics, and
+       BIST runs on the netlist with SDF. A workload run with SDF is not made.
+     - sign-off slack check; memory BIST on the final netlist with SDF
+   * - SC-10
+     - The reorder can make chains double back, and a first stage can still drive a far scan input.
+     - timing risk
+     - The second stage follows its first directly, because flops joined from Q to D stay together.
+       The flow logs the chain wire before and after the reorder. A chain never ends on a first
+       stage.
+     - sign-off crossings check; scan shift simulation; clock-tree stage log
+   * - SC-11
+     - The moved SRAM clock wires add clock power in the quarter-load runs.
+     - power risk
+     - None in the plan. Every SRAM stays behind its gate.
+     - power ratio check at slow and typical, before and after, in absolute figures
+   * - SC-12
+     - The floorplan text still planned about 400 hold cells per block, and Hold gave figures for
+       the address pins alone.
+     - documentation
+     - Fixed: Macros and channels and Hold were rewritten, with the hold figures of each SRAM pin
+       kind and the constraints file that carries the 0.2 ns. The cell counts come from the cell
+       budget of the release run.
+     - reading against the release 1.2 records

@@ -36,7 +36,9 @@ Board
   line needs a buffer on the card.
 * Input levels are 3.3 V CMOS.
 * ``test_mode`` and ``scan_en`` must be tied low. With ``test_mode`` high the chip is in scan test, with
-  clock gates forced open, resets from the pin ignored and ``sto[7:0]`` driving all the time.
+  clock gates forced open, resets from the pin ignored and ``sto[7:0]`` driving all the time. A test
+  program changes ``scan_en`` only with the tester clocks stopped, at least one tester period away
+  from any clock edge, because no mode times its transitions.
 
 Clocks and reset
 ================

@@ -459,6 +459,28 @@ Placement alone spreads the unit gates over the die beside their sinks. The free
 reached them, and balanced them against the deepest gated leaves, then cost more than half of the
 standard-cell power at idle.
 
+SRAM clocks
+-----------
+
+Each SRAM clock pin hangs on the gated branch of its memory wrapper, below the wrapper's gate. The
+tree builder balances it with the registers at the SRAM pins, which then need delay cells on every
+input for hold (see Hold). After the tree is built, and after the free root and the scan chains are
+rebuilt, we clock each SRAM ahead instead:
+
+* The clock pins of one SRAM that share a leaf (the functional and BIST clock of a port) move
+  together up their branch, through clock buffers only and never above the gate in front of them,
+  to the earliest tap that leads their old arrival by at most 0.45 ns at the fast corner.
+* A new 2x buffer at the SRAM's clock pin drives the moved pins, so the tap gains one buffer input
+  and its wire. At the tap, the buffer's long wire gave the SRAM a slow edge and a longer hold time.
+  A leaf buffer left without loads is removed.
+* The two ports of a data bank hang on different gates and move on their own, so their leads can
+  differ. The SRAM models give no timing between the two port clocks.
+* The read path from each SRAM to its output registers gains the lead, and the input paths lose it.
+  Sign-off times both at every corner in every mode, where the lead is larger at the slow corner.
+* Every SRAM stays behind its gate, so the gating share and the idle power do not change.
+
+The flow logs the lead of every moved pin group at the fast corner.
+
 Resets
 ======
 
@@ -573,7 +595,11 @@ the ``cs_n`` clear inactive, and enables the eight scan-out pads (for ``k < 8``,
 ``scan_out[k]`` with its enable at 1). A chain stays inside one clock domain, so no chain needs a clock
 mux. The split follows the flop counts. We plan five chains on ``clk``, two on ``c16i`` and one on
 ``sclk``, and the scan step sets the final split from the synthesized flop counts. Flops are swapped and
-stitched by a script in the layout flow, and a shift simulation flushes every chain.
+stitched by place in the layout flow after global placement. Once the clock tree is built, each chain
+is ordered again within itself, leaf by leaf and branch by branch in the order in which the chain
+first reaches them, with a synchronizer's second stage kept behind its first and no chain ending on a
+first stage. A shift simulation flushes every chain. No mode times a transition of ``scan_en``, so
+the test program changes it only with the tester clocks stopped.
 
 Floorplan
 =========
@@ -676,19 +702,39 @@ Macro paths
 
 Read data out of a macro arrives at about 7.6 ns plus 5% derate (estimate, SRAM Liberty model), so it
 goes straight into a flop at the macro. Address, data and enable inputs need about 1.1 ns of setup, so
-their registers may be placed up to about 1 mm away. A buffered wire costs about 0.4 ns per mm at the slow
-corner, so the cross-die legs of the pointer chase (connection entry to data bank) and the byte fan-out
-to the FIFOs get a register stage only where placed timing asks for one.
+their registers may be placed up to about 1 mm away. The SRAM clocks lead their pin registers (see
+SRAM clocks), which takes up to 0.55 ns at the fast corner, and more at the slow corner, from the input
+paths and gives it to the read path. A buffered wire costs about 0.4 ns per mm at the slow corner, so
+the cross-die legs of the pointer chase (connection entry to data bank) and the byte fan-out to the
+FIFOs get a register stage only where placed timing asks for one.
 
 Hold
 ----
 
-* The SRAM address, data and mask pins need 0.85 to 1.4 ns of hold (estimate, SRAM Liberty model)
-  against about 0.3 ns of clock to Q. We expect about 800 delay cells in the macro channels.
-* Stream inputs, FPI and MFI have 2 ns of input hold at the pin against up to 3.5 ns of C16I
-  insertion, so each of these 34 inputs needs about 1.4 ns of added delay before its first flop.
+The SRAM inputs need up to 0.48 ns of hold at the fast corner and up to 1.38 ns at the slow corner
+(address, SRAM Liberty model), against about 0.2 ns and 0.35 ns of clock to output at the registers
+that drive them. Each SRAM is therefore clocked ahead of its pin registers (see SRAM clocks), and
+the rest is padded by hold repair.
 
-Both the channel width and the cell count allow for these cells.
+Hold repair works to three margins:
+
+* 0.05 ns on every path in the clock tree and global route steps, above the 0.05 ns hold uncertainty
+  of each clock.
+* 0.2 ns of hold uncertainty on the SRAM clock pins in the flow constraints, because the SRAM input
+  paths read up to 0.15 ns shorter after extraction than in the repair's estimate.
+* 0.05 ns on the extracted parasitics of the routed layout, where the last misses are padded. The
+  SRAM clock pins go back to their clock's own uncertainty here.
+
+``scan_en`` is held constant by case analysis in every mode, so the flow takes out its hold check,
+which would only pad its buffer tree. The test program must therefore change ``scan_en`` only while
+the tester clocks are stopped, at least one tester period away from any clock edge (see Test modes).
+
+The scan chains are ordered leaf by leaf once the tree is built (see Test modes), so neighbours in
+a chain mostly share a clock branch.
+
+Stream inputs, FPI and MFI have 2 ns of input hold at the pin against up to 3.5 ns of C16I insertion,
+so each of these 34 inputs needs about 1.4 ns of added delay before its first flop. The cell budget
+leaves room for all of these cells.
 
 SPI
 ---

@@ -81,10 +81,9 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.3 -root_
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-# The SRAMs' hold times at the fast corner are near 0.38 ns, and after extraction their input
-# paths read up to 0.15 ns shorter than the repair's estimate: at 0.15 ns a mask pin still
-# missed hold by 3 ps.
-export HOLD_SLACK_MARGIN = 0.2
+# A small hold margin everywhere. The SRAM inputs, whose paths read up to 0.15 ns shorter after
+# extraction, get theirs from the flow constraints, and the routed repair works on extracted wires.
+export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # ROUTING AND FINISH

@@ -2,6 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
+
+# The SRAM clock pins' extra hold uncertainty covers the estimate's gap to extraction, which this
+# step does not have, so they go back to their clock's own.
+unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
