@@ -32,7 +32,7 @@ SYNTH_INPUTS := $(RTL) $(SYNTHESIS_SCRIPT) $(FLOW_SDC) tools/flow.mk
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk $(FLOW_SDC) flow/pad_ring.tcl flow/tracks.tcl \
   flow/routing_layers.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl flow/pad_straps.tcl \
   flow/pre_floorplan.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS := flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS := flow/pre_global_place.tcl flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS := flow/post_cts.tcl flow/clock_gates.tcl flow/clock_root.tcl flow/scan_order.tcl flow/sram_clock.tcl
 ROUTE_INPUTS := flow/eco.tcl
 PLACE_CHECK_INPUTS := flow/check_place.tcl scripts/check_floorplan.py $(wildcard constraints/*.sdc)

@@ -428,3 +428,86 @@ specification and the change in hand. Findings that share one answer are merged.
        kind and the constraints file that carries the 0.2 ns. The cell counts come from the cell
        budget of the release run.
      - reading against the release 1.2 records
+
+Floorplan change
+================
+
+The macro blocks were opened up for release 1.2 so that the global route ends with no overflow
+(runs/layout_quality.rst). The change to Macros and channels was reviewed with only the
+specification and the change in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FP-1
+     - The via stacks under a TopMetal1 strap stay, so SRAM pins under a strap may have no access
+       point.
+     - routing risk
+     - None in the plan. The detailed router reports pins it cannot reach.
+     - sign-off routing check; detailed-route violation count; LVS
+   * - FP-2
+     - Nets across a rowless gap run unbuffered for up to 0.93 mm, the clock trunks among them.
+     - timing risk
+     - None in the plan. Repair buffers outside the gaps, and the clock trees are measured.
+     - C16I insertion and skew check; clock slew check; sign-off electrical, antenna and slack
+       checks
+   * - FP-3
+     - The gap counts leave out clock, slot, BIST, scan and reset nets, and the overflow claim names
+       no step.
+     - routing risk
+     - Fixed in the documents: the claim now names every pass of the global route in the route
+       step and in the routed repair.
+     - global-route overflow in 5_1_grt.log and 5_4_eco.log of the release run
+   * - FP-4
+     - The new SRAM clock buffer beside a tap drives a long wire and gives the SRAM a slow edge.
+     - timing risk
+     - Fixed: the buffer stands at the SRAM pin (see SC-5).
+     - clock slew check; sign-off slack check
+   * - FP-5
+     - The channels may not hold the pin registers and hold cells at 0.50, and the 60 um halo keeps
+       the north pair's registers away from their pins.
+     - timing risk
+     - None in the plan. The halo only guides global placement, and read data still goes into a
+       flop at the macro.
+     - sign-off slack check (read paths at slow); cell budget; layout picture
+   * - FP-6
+     - The edge strips may not hold the stream flops and FIFOs beside their pads.
+     - timing risk
+     - None in the plan. The blocks keep their 80 um edge band.
+     - sign-off slack check (stream outputs and input hold); ode enable path check
+   * - FP-7
+     - The 0.3 mm band between the blocks holds the engine and the clock block, and the engine may
+       spread.
+     - timing risk
+     - None in the plan.
+     - sign-off slack check; global-route congestion of the release run
+   * - FP-8
+     - Current gathers in the band at the core centre, and channel rows that stop short of a gap are
+       fed only where straps cross them.
+     - power risk
+     - None in the plan. Every row keeps its followpins and is crossed by straps.
+     - sign-off ir and grid checks; supply current density check; IR map
+   * - FP-9
+     - The rowless gaps and the sites under the strap keep-outs have no Activ or GatPoly.
+     - DRC risk
+     - None in the plan. The fill of the finished GDS covers every area without cells.
+     - sign-off drc check with the density deck and the extra rules
+   * - FP-10
+     - The ``scan_en`` tree is never timed, and the tester rule relies on it settling.
+     - timing risk
+     - Fixed in the documents: Test modes states that the tester clocks are stopped while
+       ``scan_en`` changes. Its settling is not timed.
+     - not checked
+   * - FP-11
+     - The Size table still rests on the cell estimate, and the 0.75 setting, the trial results and
+       spare cells were not named.
+     - documentation
+     - Fixed: the Size table takes the release figures, the setting is named, the trials are in
+       the layout quality record, and Spare cells has its own section.
+     - reading against the release 1.2 records

@@ -629,20 +629,45 @@ Macros and channels
 
 The pins of both macro types are on one long edge.
 
-* The four data banks form a 2x2 block in the north-west of the core, about 1.37 mm wide and 0.77 mm
-  high without the channel. The north pair is placed R0 and the south pair MX, so their pins face a
-  common horizontal channel. Each row holds one page. The receive writer and the port registers are
-  placed in that channel, close to the west and north inputs.
-* The four connection macros form a 2x2 block in the south-east, about 1.57 mm wide and 0.67 mm high,
-  arranged the same way, with the engine's connection stage and the register file's write path in
-  their channel.
-* The engine is placed in the band of about 0.5 mm between the two blocks. Bytes go on from there to the
-  FIFOs along the east and south edges.
+* The four data banks form a 2x2 block in the north-west of the core, 1.45 mm wide and 0.89 mm high
+  with an 80 um column gap and a 120 um channel. The north pair is placed R0 and the south pair MX,
+  so their pins face the common horizontal channel. Each row holds one page. The receive writer and
+  the port registers are placed in that channel, close to the west and north inputs.
+* The four connection macros form a 2x2 block in the south-east, 1.68 mm wide and 0.93 mm high with a
+  110 um column gap and a 260 um channel, arranged the same way, with the engine's connection stage
+  and the register file's write path in their channel.
+* The engine is placed in the band of about 0.3 mm between the two blocks. Bytes go on from there to
+  the FIFOs along the east and south edges.
 
-Each channel holds the macro pin registers (about 90 flops per macro) and the hold delay cells for the
-macro inputs (about 400 per block, see Hold), which is about 0.04 mm2 of cells per block. Along a 1.4 mm
-channel that is a band of about 50 um at 60% density, and we plan 60 um of cells plus the routing over
-them.
+Each channel holds the macro pin registers (about 90 flops per macro) and the hold cells that the
+SRAM inputs still need after their clocks are advanced (see SRAM clocks). The channel nets leave a
+block along its channel and through its column gap, which is sized for them:
+
+==========================  ======  ====================  ================================
+Passage                     Size    Nets through it       Why
+==========================  ======  ====================  ================================
+Data bank column gap        80 um   about 140             about 2.7 vertical tracks per um
+Data bank channel           120 um  about 240             pin registers and their nets
+Connection column gap       110 um  about 190             about 2.7 vertical tracks per um
+Connection channel          260 um  500 to 540            pin registers, read logic, engine
+==========================  ======  ====================  ================================
+
+The placement keeps the channels open for these cells:
+
+* The macro placer adds no halo of its own, because its 40 um soft halo closed half of each channel
+  and left the pin registers outside the blocks, 336 um from their pins.
+* A 60 um halo below the north pair of connection macros keeps the read logic and the engine's
+  connection stage off the top of that channel, where their nets turn into the gap.
+* The column gaps have no rows over the block's full height, and the channel rows stop 30 um (data
+  banks) and 40 um (connection memory) short of them.
+* No cell is placed under a TopMetal1 strap in a channel, because the strap's via stack leaves about
+  5 of 20 vertical tracks in its gcell.
+* Global placement spreads cells to a density of 0.50, with a routing-congestion target of 0.75
+  for its own estimate. This sets how evenly the cells spread, not the utilization, which stays at
+  about 52% of the rows.
+
+The figures above come from the placement trials in the layout quality record, which took every
+pass of the global route, in the route step and in the routed repair, to no overflow.
 
 Edges
 -----

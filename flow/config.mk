@@ -45,6 +45,7 @@ export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pad_ring.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_straps.tcl
@@ -56,7 +57,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 
-export PLACE_DENSITY = 0.60
+# The pin registers, the read logic and the hold cells crowd the macro channels, so cells are
+# spread at half density.
+export PLACE_DENSITY = 0.50
 # Repair keeps a margin on slew and load, since extraction at the slow corner reads more
 # capacitance than the placement estimate, up to 45% more on the long nets from the macro pin
 # registers.
@@ -64,6 +67,9 @@ export CAP_MARGIN = 40
 export SLEW_MARGIN = 20
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's own estimate reads about 0.83 of its target where the router runs out of tracks.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 
 # CLOCK TREE

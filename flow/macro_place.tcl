@@ -11,10 +11,6 @@ set row_height 3.78
 
 # Band between the core edge and the blocks for the stream flops beside their pads.
 set edge_band 80.0
-# Keep-out of both neighbours between the two columns of a block, so no row is left there.
-set column_gap 20.0
-# Horizontal channel that both rows of a block face with their pins.
-set pin_channel 100.0
 
 proc snap {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
@@ -53,20 +49,35 @@ proc place_block {insts left bottom column_gap pin_channel} {
 
 # DATA BANKS
 
-# North-west block, beside the west and north input pads.
+# North-west block, beside the west and north input pads. The pin registers sit in the channel,
+# and about 140 of their nets leave it through the column gap towards the engine. The gap is a
+# routing corridor without rows (flow/rows.tcl).
 set data_banks [macros_of $block RM_IHPSG13_2P_1024x32_c2_bm_bist]
 set bank_master [[lindex $data_banks 0] getMaster]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set bank_gap 80.0
+set bank_channel 120.0
 set left [snap [expr {$core_left + $edge_band}] $core_left $site_width]
-set bottom [snap [expr {$core_top - $edge_band - 2 * $bank_height - $pin_channel}] $core_bottom $row_height]
-place_block $data_banks $left $bottom $column_gap $pin_channel
+set bottom [snap [expr {$core_top - $edge_band - 2 * $bank_height - $bank_channel}] $core_bottom $row_height]
+place_block $data_banks $left $bottom $bank_gap $bank_channel
 
 # CONNECTION MEMORY
 
-# South-east block, beside the east and south output pads.
+# South-east block, beside the east and south output pads. About 190 nets leave its channel
+# through the column gap, and up to 540 run along the channel beside it.
 set connection_macros [macros_of $block RM_IHPSG13_1P_1024x64_c2_bm_bist]
 set connection_master [[lindex $connection_macros 0] getMaster]
 set connection_width [ord::dbu_to_microns [$connection_master getWidth]]
-set left [snap [expr {$core_right - $edge_band - 2 * $connection_width - $column_gap}] $core_left $site_width]
+set connection_gap 110.0
+set connection_channel 260.0
+set left [snap [expr {$core_right - $edge_band - 2 * $connection_width - $connection_gap}] $core_left $site_width]
 set bottom [snap [expr {$core_bottom + $edge_band}] $core_bottom $row_height]
-place_block $connection_macros $left $bottom $column_gap $pin_channel
+place_block $connection_macros $left $bottom $connection_gap $connection_channel
+
+# The read logic and the engine's connection stage gather at the top of this channel, where their
+# nets run into the gap. A halo below the north pair keeps their cells 60 um lower in global
+# placement. The flow's default halo of 40 um on every side is off (MACRO_PLACE_HALO), since it
+# closed the channels to the pin registers.
+foreach inst [lrange $connection_macros 0 1] {
+  set_macro_halo -macro_name [$inst getName] -halo {0 60 0 0}
+}

@@ -42,17 +42,51 @@ lassign [macro_extent $block RM_IHPSG13_2P_1024x32_c2_bm_bist] bank_left bank_bo
 lassign [macro_extent $block RM_IHPSG13_1P_1024x64_c2_bm_bist] connection_left connection_bottom connection_right connection_top
 
 # South-west, left of the connection memory and below its top edge
-set open_corners [list [list [expr {$core_left + $edge_band}] [expr {$core_bottom + $edge_band}] \
+set open_areas [list [list [expr {$core_left + $edge_band}] [expr {$core_bottom + $edge_band}] \
   [expr {$connection_left - $logic_margin}] $connection_top]]
 # North-east, right of the data banks and above the logic that spreads east of them
-lappend open_corners [list [expr {$bank_right + $logic_margin}] [expr {$bank_bottom + 2 * $logic_margin}] \
+lappend open_areas [list [expr {$bank_right + $logic_margin}] [expr {$bank_bottom + 2 * $logic_margin}] \
   [expr {$core_right - $edge_band}] [expr {$core_top - $edge_band}]]
 
-# A row that crosses a corner is split into the parts on either side, on its own site grid.
+# COLUMN GAPS
+
+# The gap between the two columns of a block carries the channel's nets to the logic, so it has no
+# rows over the block's full height. Rows also stop short of it in the channel, where those nets
+# turn into the gap, by 30 um beside the data banks' gap and 40 um beside the connection memory's.
+proc column_gap {block master_name} {
+  set rights {}
+  set lefts {}
+  set tops {}
+  set bottoms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set box [$inst getBBox]
+      lappend rights [$box xMax]
+      lappend lefts [$box xMin]
+      lappend tops [$box yMax]
+      lappend bottoms [$box yMin]
+    }
+  }
+  # west column's east edge, east column's west edge, south row's top, north row's bottom
+  set gap [list [tcl::mathfunc::min {*}$rights] [tcl::mathfunc::max {*}$lefts] \
+    [tcl::mathfunc::min {*}$tops] [tcl::mathfunc::max {*}$bottoms]]
+  return [lmap value $gap {ord::dbu_to_microns $value}]
+}
+
+foreach {master bottom top entry} [list RM_IHPSG13_2P_1024x32_c2_bm_bist $bank_bottom $bank_top 30.0 \
+    RM_IHPSG13_1P_1024x64_c2_bm_bist $connection_bottom $connection_top 40.0] {
+  lassign [column_gap $block $master] gap_left gap_right channel_bottom channel_top
+  lappend open_areas [list $gap_left $bottom $gap_right $top]
+  lappend open_areas [list [expr {$gap_left - $entry}] $channel_bottom [expr {$gap_right + $entry}] $channel_top]
+}
+
+# ROW SPLITTING
+
+# A row that crosses an open area is split into the parts on either side, on its own site grid.
 set minimum_sites 10
 set removed_area 0.0
-foreach corner $open_corners {
-  lassign [lmap value $corner {ord::microns_to_dbu $value}] left bottom right top
+foreach area $open_areas {
+  lassign [lmap value $area {ord::microns_to_dbu $value}] left bottom right top
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
@@ -87,4 +121,4 @@ foreach corner $open_corners {
     set removed_area [expr {$removed_area + ($sites - $west_sites - $east_sites) * $site_area}]
   }
 }
-utl::info FLW 913 [format "Open corners: %.0f um2 of rows removed." $removed_area]
+utl::info FLW 913 [format "Open corners and column gaps: %.0f um2 of rows removed." $removed_area]
