@@ -32,7 +32,7 @@ SYNTH_INPUTS := $(RTL) $(SYNTHESIS_SCRIPT) $(FLOW_SDC) tools/flow.mk
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk $(FLOW_SDC) flow/pad_ring.tcl flow/tracks.tcl \
   flow/routing_layers.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl flow/pad_straps.tcl \
   flow/pre_floorplan.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS := flow/pre_global_place.tcl flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS := flow/pre_global_place.tcl flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl) flow/spare_cells.tcl
 CTS_INPUTS := flow/post_cts.tcl flow/clock_gates.tcl flow/clock_root.tcl flow/scan_order.tcl flow/sram_clock.tcl
 ROUTE_INPUTS := flow/eco.tcl
 PLACE_CHECK_INPUTS := flow/check_place.tcl scripts/check_floorplan.py $(wildcard constraints/*.sdc)
@@ -126,6 +126,7 @@ $(STAMPS)/place_check.done: $(STAMPS)/place_check.inputs
 	  if awk '/^CONSTRAINTS BEGIN/{on=1} /^CONSTRAINTS END/{on=0} on && /not found|no valid objects/' $$log | grep .; then \
 	    echo "$$sdc names objects that the layout lacks"; status=1; fi; \
 	  grep -h '^FAIL' $$log || true; \
+	  grep -h '^spare cells:' $$log | sed "s|^|$$sdc: |" || true; \
 	done; \
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk || status=1; \
 	exit $$status
@@ -172,6 +173,23 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-finish do-gds
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DEF) $(call router,flow/write_def.tcl,$(FLOW_WORK)/write_final_def.log)
 	touch $@
+
+# SPARE CELLS
+
+# The spare cells that placement made are checked again in the database of every later stage.
+SPARE_REPORT := $(FLOW_WORK)/reports/ihp-sg13g2/brookite/base/spare_cells.rpt
+SPARE_STAGES := 3_place 4_cts 5_route 6_final
+
+.PHONY: check-spares
+check-spares: $(STAMPS)/final.done
+	mkdir -p $(FLOW_WORK)/checks
+	status=0; for stage in $(SPARE_STAGES); do \
+	  log=$(FLOW_WORK)/checks/spares_$$stage.log; \
+	  LAYOUT_DB=$(RESULTS)/$$stage.odb SPARE_REPORT=$(SPARE_REPORT) \
+	    $(ROUTER) -exit -no_splash flow/check_spares.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^check_spares:' $$log | sed "s|^|$$stage |" || { tail -5 $$log; status=1; }; \
+	done; \
+	exit $$status
 
 # SEAL RING AND FILL
 
@@ -241,7 +259,7 @@ signoff: $(STAMPS)/finish.done
 	signoff run signoff/brookite.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) -k --no-print-directory own-checks
 
-own-checks: scan-shift reset-sim measure
+own-checks: scan-shift reset-sim measure check-spares
 
 .PHONY: all
 all: final

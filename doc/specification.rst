@@ -676,6 +676,54 @@ Edges
 * Transmit FIFOs and serializers along the east and south edges, with each output flop beside its pad.
 * SPI, register file and BIST near the south-west corner, close to the SPI and test pins.
 
+Spare cells
+-----------
+
+The core carries spare cells, so that a later logic fix can be made as a metal-only change. They are
+not part of the function, and they are not in the synthesized netlist or its cell count (14,648). The
+layout flow adds them after global placement and the scan stitch, in clusters of one fixed mix:
+
+=======================  ======================  ===========
+Kind                     Cell                    Per cluster
+=======================  ======================  ===========
+Scan flop                ``sg13g2_sdfrbpq_1``    2
+NAND2                    ``sg13g2_nand2_1``      2
+NOR2                     ``sg13g2_nor2_1``       2
+Inverter                 ``sg13g2_inv_2``        2
+Multiplexer              ``sg13g2_mux2_1``       1
+AND-OR-invert            ``sg13g2_a21oi_1``      1
+Buffer                   ``sg13g2_buf_2``        2
+Tie low                  ``sg13g2_tielo``        4
+=======================  ======================  ===========
+
+* A cluster is 36 um wide and two rows high, and detailed placement legalizes it.
+* Clusters stand on a 7 by 7 grid over the core, at each grid point where the rows are free over a
+  cluster's width, and one more stands at the centroid of the flops of each unit under ``u_core``
+  (a generate loop counts as one unit). Rows are cut around the macros and their 10 um keep-outs, and
+  the column gaps and open corners have none, so no cluster lands on an SRAM, in a gap or in the pad
+  ring.
+* All inputs are tied low and all outputs are open. A tie cell drives at most eight inputs, because the
+  library's default fanout limit of 8 holds for tie outputs as well. The flops have their clock, reset,
+  scan enable and both data inputs low, so they sit in reset, never clock and are in no scan chain.
+* Names begin with ``spare_``, for example ``spare_c07_nand2_0`` and its tie net ``spare_c07_low_0``.
+  The layout and measurement checks that count cells, flops, clock pins, scan flops or power find them
+  by this prefix and report them on a line of their own.
+* The gates, buffers, tie cells and tie nets are dont_touch, so repair, buffer removal and the tree
+  builder leave them alone. The flops are not, because a dont_touch flop stops the tree builder.
+  ``make check-spares`` confirms in the database of each stage from placement on that all spare cells
+  are still there, placed and tied.
+
+``spare_cells.rpt`` in the flow's reports lists each cluster with its place and every spare cell. A
+metal-only change reconnects the inputs of the spares it needs from their tie net to the new logic and
+their outputs to the new loads, routes only the nets it touched, and keeps the base layers and every
+other cell in place.
+
+The 52% utilization that sizes the core counts the design's own cells, and the spares come on top.
+In the first layout built with them (release 1.1 RTL), 36 clusters hold 576 spare cells, 19 clusters on
+the grid and 17 at units. The 432 spare gates and flops are 1.47% of the 29,418 placed standard cells
+without fill, 1.96% with their 144 tie cells, and they add 0.17% to the 51.9% utilization of the
+design's cells.
+
 Power grid
 ----------
 

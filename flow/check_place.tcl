@@ -26,9 +26,29 @@ with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -generated_clocks
 }
 puts $setup_report
+
+# The spare flops (spare_*) sit in reset with their clock tied low, so their pins are counted
+# apart and never fail.
+set heading ""
+array set listed {}
+array set spare {}
 foreach line [split $setup_report "\n"] {
   if {[regexp {^Warning: There (is|are) (\d+) (.*)\.$} $line -> verb count what]} {
-    fail "$count $what"
+    set heading $what
+    set listed($what) $count
+    set spare($what) 0
+  } elseif {$heading ne "" && [regexp {^\s+spare_} $line]} {
+    incr spare($heading)
+  } elseif {![string match " *" $line]} {
+    set heading ""
+  }
+}
+foreach what [lsort [array names listed]] {
+  if {$spare($what)} {
+    puts "spare cells: $spare($what) of the $listed($what) $what"
+  }
+  if {$listed($what) > $spare($what)} {
+    fail "[expr {$listed($what) - $spare($what)}] $what"
   }
 }
 

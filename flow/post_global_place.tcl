@@ -7,3 +7,8 @@ if {[file exists $scan_stitch]} {
 } else {
   utl::warn FLW 922 "flow/scan_stitch.tcl is not in the tree yet, so the chains stay open."
 }
+
+# SPARE CELLS
+
+# Spares come after the stitch, so their flops stay out of the chains.
+source [file join $::env(PROJECT_DIR) flow spare_cells.tcl]

@@ -11,6 +11,8 @@ SCAN_CHAINS = 8
 DATA_BANK = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 CONNECTION_MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 SUPPLY_PADS = ["sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"]
+SPARE_PREFIX = "spare_"
+SPARE_TIE = "sg13g2_tielo"
 
 # PIN TABLE
 
@@ -45,6 +47,27 @@ def read_lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[macro][pin] = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    pins[macro].pop(pin, None)
+                    pin = None
+    return pins
 
 
 def def_sections(path):
@@ -135,21 +158,27 @@ def check_settings(report, settings):
         report.good(f"signal routing layers {low}..{high}")
 
 
+# The limit sized the core from the design's own cells, so the spare cells are shown beside it.
 def check_utilization(report, components, sizes, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
-    for master, status, *_ in components.values():
+    spare = 0.0
+    for name, (master, status, *_) in components.items():
         if status == "UNPLACED" or master not in sizes:
             continue
         if master.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "sg13g2_fill", "sg13g2_decap")):
             continue
         width, height = sizes[master]
-        used += width * height
+        if name.startswith(SPARE_PREFIX):
+            spare += width * height
+        else:
+            used += width * height
     utilization = used / core_area
+    spares = f" (the spare cells add {spare / core_area:.2%}, {(used + spare) / core_area:.2%} in all)"
     if utilization > MAX_UTILIZATION:
-        report.fail(f"core utilization {utilization:.1%} is over {MAX_UTILIZATION:.0%}")
+        report.fail(f"core utilization {utilization:.1%} is over {MAX_UTILIZATION:.0%}{spares}")
     else:
-        report.good(f"core utilization {utilization:.1%}")
+        report.good(f"core utilization {utilization:.1%}{spares}")
 
 
 def check_macros(report, components, sizes, core):
@@ -265,7 +294,10 @@ def check_routing_layers(report, nets):
 
 
 def check_scan_chains(report, components, nets):
-    scan_flops = {name for name, component in components.items() if component[0].startswith("sg13g2_sdf")}
+    scan_flops = {name for name, component in components.items()
+                  if component[0].startswith("sg13g2_sdf") and not name.startswith(SPARE_PREFIX)}
+    spare_flops = {name for name, component in components.items()
+                   if component[0].startswith("sg13g2_sdf") and name.startswith(SPARE_PREFIX)}
     if not scan_flops:
         report.fail("the layout holds no scan flop, so the chains are not stitched")
         return
@@ -299,7 +331,46 @@ def check_scan_chains(report, components, nets):
     if heads != SCAN_CHAINS:
         report.fail(f"{heads} chains start from outside the flops, not {SCAN_CHAINS}")
     if not open_inputs and heads == SCAN_CHAINS:
-        report.good(f"{len(scan_flops)} scan flops in {SCAN_CHAINS} chains")
+        report.good(f"{len(scan_flops)} scan flops in {SCAN_CHAINS} chains, {len(spare_flops)} spare flops outside them")
+
+
+# Every spare cell is placed, its inputs hang on nets that a spare tie cell drives and that
+# reach spare cells alone, and its outputs are open.
+def check_spares(report, components, nets, pins):
+    spares = {name: component for name, component in components.items() if name.startswith(SPARE_PREFIX)}
+    if not spares:
+        report.fail("the layout holds no spare cell")
+        return
+    net_of_pin = {}
+    for net_name, net in nets.items():
+        for inst, pin in net["pins"]:
+            if inst in spares:
+                net_of_pin[(inst, pin)] = net_name
+    tie_nets = {net_of_pin.get((name, "L_LO")) for name, component in spares.items() if component[0] == SPARE_TIE}
+    problems = []
+    kinds = {}
+    for name, (master, status, *_) in sorted(spares.items()):
+        kind = name.split("_")[2]
+        kinds[kind] = kinds.get(kind, 0) + 1
+        if status == "UNPLACED":
+            problems.append(f"{name} is not placed")
+        for pin, direction in pins.get(master, {}).items():
+            net_name = net_of_pin.get((name, pin))
+            if master == SPARE_TIE:
+                if net_name is None:
+                    problems.append(f"{name}/{pin} drives no net")
+                elif any(not inst.startswith(SPARE_PREFIX) for inst, _ in nets[net_name]["pins"]):
+                    problems.append(f"{name}/{pin} reaches a cell that is not a spare")
+            elif direction == "INPUT" and net_name not in tie_nets:
+                problems.append(f"{name}/{pin} is on {net_name}, not on a spare tie net")
+            elif direction == "OUTPUT" and net_name is not None:
+                problems.append(f"{name}/{pin} drives {net_name}")
+    clusters = {name.split("_")[1] for name in spares}
+    mix = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+    if problems:
+        report.fail(f"{len(problems)} faults on spare cells, such as {problems[0]}")
+    else:
+        report.good(f"{len(spares)} spare cells in {len(clusters)} clusters ({mix}), inputs tied low, outputs open")
 
 
 def main():
@@ -319,6 +390,7 @@ def main():
         os.path.join(sram, CONNECTION_MACRO + ".lef"),
     ]
     sizes = read_lef_sizes(lefs)
+    pins = read_lef_pins(lefs)
     settings = read_config(arguments.config)
     _, units, die, section = def_sections(arguments.layout)
     components = read_components(section, units)
@@ -333,6 +405,7 @@ def main():
     check_pads(report, components, sizes, nets, die)
     check_routing_layers(report, nets)
     check_scan_chains(report, components, nets)
+    check_spares(report, components, nets, pins)
 
     print(f"floorplan check: {report.failures} failures")
     return 1 if report.failures else 0

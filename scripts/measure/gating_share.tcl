@@ -64,12 +64,18 @@ proc measure {} {
   link_design [setting MEASURE_TOP]
 
   # FLIP-FLOPS
-  # Macros and pads have clocked pins too, so only the kit's standard cells are counted.
+  # Macros and pads have clocked pins too, so only the kit's standard cells are counted. The
+  # spare flops (spare_*) are counted apart, and each must take its clock from a tie cell.
   set flops {}
+  set spares {}
   foreach cell [all_registers -edge_triggered -cells] {
     set cell_name [get_property $cell ref_name]
     if {![string match sg13g2_* $cell_name] || [string match sg13g2_IOPad* $cell_name]} continue
-    lappend flops $cell
+    if {[string match spare_* [get_full_name $cell]]} {
+      lappend spares $cell
+    } else {
+      lappend flops $cell
+    }
   }
   if {![llength $flops]} { fail "the netlist holds no flip-flop" }
 
@@ -88,6 +94,18 @@ proc measure {} {
     }
   }
 
+  # SPARE FLOPS
+  set tied 0
+  foreach cell $spares {
+    set source [clock_source [get_pins -of_objects $cell -filter "is_register_clock == 1"]]
+    if {[string match "sg13g2_tielo spare_*" $source]} {
+      incr tied
+    } else {
+      puts "gating_share: spare flop [get_full_name $cell] takes its clock from $source"
+    }
+  }
+  puts "gating_share: [llength $spares] spare flops left out, clock tied low on $tied"
+
   # UNGATED BY MODULE
   dict for {module entries} [lsort -dictionary -stride 2 -index 0 $ungated] {
     puts "gating_share: ungated [llength $entries] in $module"
@@ -99,7 +117,7 @@ proc measure {} {
   # VERDICT
   set total [llength $flops]
   set share [expr {100.0 * $gated / $total}]
-  set verdict [expr {$share >= $::share_limit ? "PASS" : "FAIL"}]
+  set verdict [expr {$share >= $::share_limit && $tied == [llength $spares] ? "PASS" : "FAIL"}]
   puts [format "gating_share: %d of %d flip-flops behind a clock gate, %.1f%% (limit %.0f%%)" \
     $gated $total $share $::share_limit]
   puts "gating_share: $verdict"

@@ -23,6 +23,7 @@ SINGLE = {
     "macro_mw": f"({NUMBER})",
     "pad_mw": f"({NUMBER})",
     "memory_enables": r"(\d+) accessed (\d+)",
+    "spare_cells_mw": rf"(\d+) ({NUMBER})",
 }
 REPEATED = {
     "liberty": r"(\S+)",
@@ -72,6 +73,8 @@ def read_report(path, test, corner, netlist, spef):
     if enables == 0 or enables != len(memories) or accessed != sum(state == "accessed" for _, state, *_ in memories):
         raise BadReport(f"{path} lists {len(memories)} memory enables against its count of {enables}")
     power["accessed"] = [name for name, state, *_ in memories if state == "accessed"]
+    power["spare_cells"] = int(fields["spare_cells_mw"][0])
+    power["spare_mw"] = float(fields["spare_cells_mw"][1])
     return power
 
 
@@ -132,7 +135,8 @@ def main():
             print(f"power_ratios: {corner} {test} standard cells {figures['standard_cells_mw']:.4f} mW"
                   f" (clock {figures['clock_mw']:.4f}, sequential {figures['sequential_mw']:.4f},"
                   f" combinational {figures['combinational_mw']:.4f}, leakage {figures['leakage_mw']:.4f}),"
-                  f" macros {figures['macro_mw']:.4f} mW, pads {figures['pad_mw']:.4f} mW")
+                  f" macros {figures['macro_mw']:.4f} mW, pads {figures['pad_mw']:.4f} mW,"
+                  f" of the standard cells {figures['spare_cells']} spare cells {figures['spare_mw']:.4f} mW")
         for test, limit in limits.items():
             ratio = power[corner, test]["standard_cells_mw"] / full
             if held:

@@ -118,17 +118,26 @@ proc load_run {} {
       incr annotated
     }
   }
-  # Unconnected and internal pins carry no activity of their own and are left out of the count
+  # Unconnected and internal pins carry no activity of their own and are left out of the count.
+  # The timer gives an unconnected pin the net NULL. The open outputs of the spare cells
+  # (spare_*) are counted apart from any others.
   set pins 0
   set unannotated {}
+  array set open_pins {0 0 1 0}
   foreach cell [get_cells *] {
+    set spare [string match spare_* [get_full_name $cell]]
     foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin direction] eq "internal" || [get_nets -quiet -of_objects $pin] eq ""} continue
+      if {[get_property $pin direction] eq "internal"} continue
+      if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr open_pins($spare)
+        continue
+      }
       incr pins
       if {![dict exists $records [get_full_name $pin]]} { lappend unannotated [get_full_name $pin] }
     }
   }
   if {[llength $unannotated]} { puts "power_report: $test not annotated, for example [lrange $unannotated 0 4]" }
+  puts "power_report: $test unconnected pins left out, $open_pins(1) on spare cells and $open_pins(0) on others"
   set coverage [expr {100.0 * $annotated / max($pins, 1)}]
   puts [format "power_report: %s %s window %.0f ns, %d of %d pins annotated (%.1f%%), %d nets not in the netlist" \
     $test $corner $duration $annotated $pins $coverage [llength $missing]]
@@ -167,6 +176,16 @@ proc measure {} {
     set cells [expr {$cells + $total}]
   }
 
+  # SPARE CELLS
+  # Their power, nearly all leakage, is part of the standard-cell figure and is also given on its own.
+  set scene [sta::cmd_scene]
+  set spare_count 0
+  set spare_power 0.0
+  foreach cell [get_cells -quiet spare_*] {
+    set spare_power [expr {$spare_power + [lindex [sta::instance_power $cell $scene] 3]}]
+    incr spare_count
+  }
+
   # MEMORY ENABLES
   set accessed 0
   set enables {}
@@ -197,6 +216,7 @@ proc measure {} {
   lappend lines "standard_cells_mw [milliwatts $cells]"
   lappend lines "macro_mw [milliwatts [lindex [dict get $groups Macro] 2]]"
   lappend lines "pad_mw [milliwatts [lindex [dict get $groups Pad] 2]]"
+  lappend lines "spare_cells_mw $spare_count [milliwatts $spare_power]"
   lappend lines {*}$enables "memory_enables [llength $enables] accessed $accessed" "end"
   set stream [open $report w]
   puts $stream [join $lines \n]
@@ -206,6 +226,8 @@ proc measure {} {
     $test $corner [expr {$cells * 1e3}] [expr {[lindex [dict get $groups Clock] 0] * 1e3}] \
     [expr {[lindex [dict get $groups Sequential] 0] * 1e3}] [expr {[lindex [dict get $groups Combinational] 0] * 1e3}] \
     [expr {$leakage * 1e3}] [expr {[lindex [dict get $groups Macro] 2] * 1e3}] [expr {[lindex [dict get $groups Pad] 2] * 1e3}]]
+  puts [format "power_report: %s %s spare cells %d, %.4f mW within the standard cells" \
+    $test $corner $spare_count [expr {$spare_power * 1e3}]]
   puts "power_report: $test $corner memory enables [llength $enables], accessed $accessed"
   puts "power_report: $test $corner wrote $report"
   return 0

@@ -22,6 +22,7 @@ UNITS = (
     ("BIST", (r"u_core\.u_mbist\.",)),
     ("c16i gate tree", (r"u_core\.u_c16i_root_gate\.", r"u_core\.g_c16i_group\[", r"u_core\.g_c16i_stream\[")),
     ("resets and scan", (r"u_core\.u_reset_", r"u_core\.g_scan_point\[", r"u_core\.g_scan_mux\[")),
+    ("spare cells", (r"spare_",)),
     ("pads", (r"u_pad_", r"IO_")),
 )
 ROOTS = ("clk", "c16i", "sclk")

@@ -41,7 +41,7 @@ proc split_run {} {
       set direction [get_property $pin direction]
       if {$direction eq "internal"} continue
       set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} continue
+      if {$net in {"" NULL}} continue
       lappend pins [list [get_property $pin lib_pin_name] $direction [get_full_name $net]]
       if {$direction eq "output"} { lappend outputs $pin }
       if {[get_property $pin is_register_clock]} { set registered 1 }

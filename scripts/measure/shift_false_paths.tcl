@@ -28,9 +28,19 @@ if {[catch {read_sdc [need_file [setting MEASURE_SDC]]} message]} {
 
 # SELECT PINS HELD AT 1
 
+# The spare flops (spare_*) are not in the chains and keep SCE tied low. They are proved apart
+# below.
 set failures 0
+set spares {}
 foreach {kind pattern} {"scan flops" sg13g2_sdf* "clock gates" sg13g2_slgcp*} {
-  set cells [get_cells -hierarchical -filter "ref_name =~ $pattern"]
+  set cells {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern"] {
+    if {[string match spare_* [get_full_name $cell]]} {
+      lappend spares $cell
+    } else {
+      lappend cells $cell
+    }
+  }
   if {[llength $cells] == 0} { fail "no $kind ($pattern) in the layout" }
   set held 0
   set loose {}
@@ -49,6 +59,30 @@ foreach {kind pattern} {"scan flops" sg13g2_sdf* "clock gates" sg13g2_slgcp*} {
     puts "shift_false_paths: FAIL [llength $loose] $kind with SCE not held at 1, first [lindex $loose 0]"
     incr failures
   }
+}
+
+# SPARE FLOPS
+
+# The false paths name the D pins of the spare flops too. A clock held at 0 gives those pins
+# no check to waive.
+set held 0
+set loose {}
+if {[llength $spares]} {
+  foreach pin [get_pins -of_objects $spares -filter "name == CLK"] {
+    if {[sta::pin_sim_logic_value $pin] eq "0"} {
+      incr held
+    } else {
+      lappend loose [get_full_name $pin]
+    }
+  }
+}
+if {$held + [llength $loose] != [llength $spares]} {
+  fail "[llength $spares] spare flops but [expr {$held + [llength $loose]}] CLK pins"
+}
+puts "shift_false_paths: spare flops [llength $spares], CLK held at 0 on $held"
+if {[llength $loose]} {
+  puts "shift_false_paths: FAIL [llength $loose] spare flops with CLK not held at 0, first [lindex $loose 0]"
+  incr failures
 }
 
 # FALSE PATHS STILL WRITTEN AS PROVED
