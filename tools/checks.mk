@@ -36,8 +36,10 @@ endef
 
 # SCAN SHIFT
 
+# The spare cells of the netlist are counted apart, and every other scan flop must be in a chain.
 scan-shift:
 	mkdir -p $(CHECKS_DIR)
+	python3 scripts/netlist_spares.py --netlist $(SCAN_NETLIST) --chain-report $(SCAN_CHAIN_REPORT)
 	status=0; $(SIMULATE) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
 	  +chain_report=$(SCAN_CHAIN_REPORT) > $(CHECKS_DIR)/scan_shift.log 2>&1 || status=$$?; \
 	$(call simulation_result,$(CHECKS_DIR)/scan_shift.log,scan shift)
@@ -54,6 +56,7 @@ reset-sim-rtl:
 
 reset-sim-netlist:
 	mkdir -p $(CHECKS_DIR)
+	python3 scripts/netlist_spares.py --netlist $(RESET_NETLIST)
 	status=0; $(SIMULATE) --top reset_tb tests/reset/reset_tb.sv $(RESET_NETLIST) $(RESET_ARGS) \
 	  > $(CHECKS_DIR)/reset_netlist.log 2>&1 || status=$$?; \
 	$(call simulation_result,$(CHECKS_DIR)/reset_netlist.log,reset)
