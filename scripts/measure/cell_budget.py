@@ -19,8 +19,8 @@ ORIGINS = [
     ("antenna diodes", lambda name, master: fnmatch.fnmatch(master, "sg13g2_antenna*")),
     ("ties", lambda name, master: fnmatch.fnmatch(master, "sg13g2_tie*")),
     ("hold repair", lambda name, master: name.startswith("hold")),
-    ("clock tree", lambda name, master: name.startswith(("clkbuf", "clkload", "clock_root"))),
-    ("setup repair", lambda name, master: name.startswith(("rebuffer", "split", "clone", "gate_clone"))),
+    ("clock tree", lambda name, master: name.startswith(("clkbuf", "clkload", "clock_root", "sram_clock"))),
+    ("setup repair", lambda name, master: name.startswith(("rebuffer", "remap", "split", "clone", "gate_clone"))),
     ("electrical repair", lambda name, master: name.startswith(("load_slew", "max_cap", "max_length", "fanout", "wire"))),
 ]
 SYNTHESIZED = "synthesized logic"
