@@ -370,6 +370,11 @@ specification and the change in hand. Findings that share one answer are merged.
      - Partly fixed: the pins that share a leaf (functional and BIST clock of a port) move together
        onto one buffer. The ports of a data bank hang on different gates and move apart. The SRAM
        models give no arc between the port clocks, and the BIST enable is static while a port runs.
+       The first BIST run on the release 1.2 netlist failed at the slow corner, because the SRAM
+       simulation model reads through a BIST port with a 1.0 ns placeholder that the Liberty models
+       do not replace. Its SDF now copies each port's clock-to-output arcs to the BIST clock.
+       Leaving the BIST clocks on their leaves instead took the clock-tree step from 1,148 to 2,088
+       hold cells in a trial.
      - sign-off slack check (func and bist); memory BIST on the final netlist with SDF at slow and
        fast
    * - SC-5

@@ -478,6 +478,12 @@ rebuilt, we clock each SRAM ahead instead:
 * The read path from each SRAM to its output registers gains the lead, and the input paths lose it.
   Sign-off times both at every corner in every mode, where the lead is larger at the slow corner.
 * Every SRAM stays behind its gate, so the gating share and the idle power do not change.
+* The SRAM Liberty models give no arc from a BIST clock to the data outputs, and the SRAM
+  simulation model keeps a 1.0 ns placeholder for it. A BIST read in the netlist simulation then
+  changed the data well before the array's access time, inside the setup window of the BIST's
+  capture registers once the BIST clock led them. The SDF of that simulation therefore copies each
+  port's functional clock-to-output arcs (6.9 to 7.8 ns at the slow corner) to its BIST clock,
+  because both read the same array.
 
 The flow logs the lead of every moved pin group at the fast corner.
 
