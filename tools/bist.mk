@@ -60,16 +60,20 @@ BIST_STUCK_PARAMETERS = -G StuckMacro=$(BIST_STUCK_MACRO) -G StuckAddress=$(BIST
 
 # SDF
 
-# The router extracts the final layout with the kit's rules and writes one SDF per corner.
+# The router extracts the final layout with the kit's rules and writes one SDF per corner, in which
+# the SRAM BIST clocks then get their port's clock-to-output arcs (scripts/bist_sdf_ports.py).
 bist-sdf:
 	mkdir -p $(BIST_DIR)/sdf
-	rm -f $(BIST_DIR)/sdf/slow.sdf $(BIST_DIR)/sdf/fast.sdf
+	rm -f $(BIST_DIR)/sdf/slow.sdf $(BIST_DIR)/sdf/fast.sdf $(BIST_DIR)/sdf/slow_timer.sdf $(BIST_DIR)/sdf/fast_timer.sdf
 	LAYOUT_DB=$(BIST_LAYOUT_DB) LAYOUT_SDC=$(BIST_SDC) SLOW_LIBS="$(BIST_SLOW_LIBS)" FAST_LIBS="$(BIST_FAST_LIBS)" \
 	  RCX_RULES=$(BIST_PLATFORM)/rcx_patterns.rules LAYOUT_SPEF=$(BIST_DIR)/sdf/final.spef \
-	  SDF_SLOW=$(BIST_DIR)/sdf/slow.sdf SDF_FAST=$(BIST_DIR)/sdf/fast.sdf \
+	  SDF_SLOW=$(BIST_DIR)/sdf/slow_timer.sdf SDF_FAST=$(BIST_DIR)/sdf/fast_timer.sdf \
 	  $(ROUTER) -threads $(BIST_THREADS) -exit -no_splash flow/write_sdf.tcl > $(BIST_DIR)/sdf/write_sdf.log 2>&1 \
 	  || { tail -n 20 $(BIST_DIR)/sdf/write_sdf.log; exit 1; }
 	if grep -E '^(\[ERROR|Error)' $(BIST_DIR)/sdf/write_sdf.log; then exit 1; fi
+	for corner in slow fast; do \
+	  python3 scripts/bist_sdf_ports.py --input $(BIST_DIR)/sdf/$${corner}_timer.sdf --output $(BIST_DIR)/sdf/$$corner.sdf || exit 1; \
+	done
 	test -s $(BIST_DIR)/sdf/slow.sdf && test -s $(BIST_DIR)/sdf/fast.sdf
 
 # BIST RUNS
