@@ -141,14 +141,14 @@ on them carries that caveat.
 Spare cells
 ===========
 
-The core holds 576 spare cells in 36 clusters for metal-only changes: 72 scan flops, 72 NAND2, 72
-NOR2, 72 inverters, 36 multiplexers, 36 AND-OR-inverts and 72 buffers, with 144 tie cells that hold
+The core holds 592 spare cells in 37 clusters for metal-only changes: 74 scan flops, 74 NAND2, 74
+NOR2, 74 inverters, 37 multiplexers, 37 AND-OR-inverts and 74 buffers, with 148 tie cells that hold
 their inputs low. They stand on a regular grid over the standard-cell area and beside each unit's
-flops, never over the SRAMs. They are not part of the function or of the synthesized cell count, and
-every name begins with ``spare_``. The specification, section Spare cells, gives the mix and the
-placement rule, and ``spare_cells.rpt`` in the flow's reports lists each cluster and cell.
+flops, never over the SRAMs or in the column gaps. They are not part of the function or of the
+synthesized cell count, and every name begins with ``spare_``. The specification, section Spare
+cells, gives the mix and the placement rule, and ``spare_cells.rpt`` in the flow's reports lists
+each cluster and cell.
 
 A metal-only change moves the inputs of the spares it needs from the tie net to the new logic and
 connects their outputs, then routes only the nets it touched. Diffusion, poly and every placed cell
-stay as they are, so only the metal and via masks change. The figures are those of the first layout
-built with spares.
+stay as they are, so only the metal and via masks change. The figures are those of release 1.2.

@@ -626,9 +626,14 @@ Core ring and feed straps per side                  0.06 mm
 Die side                                            3.05 mm
 ==================================================  ==============
 
-The cell area is an estimate (31,000 cells at about 19 um2 on average). The longest side of the ring
-holds 25 pads of 80 um, 2.0 mm, plus two 180 um corners, 2.36 mm, so utilization and not the ring sets
-the die, at 3.05 mm square.
+The cell area was planned from an estimate (31,000 cells at about 19 um2 on average), and the die
+was fixed from the first layouts at 0.60 mm2 of cells. Release 1.2 places 24,886 standard cells in
+0.56 mm2 (sign-off's cell area, spare cells included), which is 50.8% of the core without the spare
+cells and 51.0% with them. The rowless column gaps, the channel ends and the halo below the north
+connection pair take about 0.29 mm2 of the core's rows, and the placement density of 0.50 in
+Macros and channels sets how evenly global placement spreads the cells, not this utilization. The
+longest side of the ring holds 25 pads of 80 um, 2.0 mm, plus two 180 um corners, 2.36 mm, so
+utilization and not the ring sets the die, at 3.05 mm square.
 
 Macros and channels
 -------------------
@@ -725,10 +730,9 @@ their outputs to the new loads, routes only the nets it touched, and keeps the b
 other cell in place.
 
 The 52% utilization that sizes the core counts the design's own cells, and the spares come on top.
-In the first layout built with them (release 1.1 RTL), 36 clusters hold 576 spare cells, 19 clusters on
-the grid and 17 at units. The 432 spare gates and flops are 1.47% of the 29,418 placed standard cells
-without fill, 1.96% with their 144 tie cells, and they add 0.17% to the 51.9% utilization of the
-design's cells.
+In release 1.2, 37 clusters hold 592 spare cells, 20 clusters on the grid and 17 at units. The 444
+spare gates and flops are 1.8% of the 24,886 placed standard cells without fill, 2.4% with their
+148 tie cells, and they add 0.17% to the 50.8% utilization of the design's cells.
 
 Power grid
 ----------
@@ -812,8 +816,11 @@ The scan chains are ordered leaf by leaf once the tree is built (see Test modes)
 a chain mostly share a clock branch.
 
 Stream inputs, FPI and MFI have 2 ns of input hold at the pin against up to 3.5 ns of C16I insertion,
-so each of these 34 inputs needs about 1.4 ns of added delay before its first flop. The cell budget
-leaves room for all of these cells.
+so each of these 34 inputs needs about 1.4 ns of added delay before its first flop.
+
+In release 1.2 hold repair added 1,769 cells: 1,056 on the SRAM inputs, 242 on the paths from the
+ports, 110 on scan links and 361 on other register paths (``make cell-budget``). The channels and
+the 52% utilization leave room for them.
 
 SPI
 ---
