@@ -9,8 +9,9 @@ diagnosis of the hold cells and of the congestion, and every run that decided so
 
 Every trial ran in a folder of its own under ``build/x`` with its own ``FLOW_WORK`` and ``STAMPS``,
 on four to eight cores. The hold trials ``h1`` to ``h7`` and the integration runs ``i1`` and ``i2``
-were built to GDS and timed by the sign-off command (``--only slack``, with other items where
-noted). The floorplan trials were judged at global route.
+were taken to the clock-tree step or to GDS. Where the table gives slacks, the sign-off command
+timed them (``--only slack``, with crossings on ``h4``, clocks on ``i2`` and eleven items on
+``i1``). The floorplan trials were judged at global route, and three of them were also routed.
 
 Cell budget
 -----------
