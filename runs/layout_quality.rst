@@ -392,8 +392,12 @@ corner), so the aim that no load's absolute power rise is not met. The split by 
 power-split``, slow corner, idle) puts the idle rise in the free ``c16i`` root (0.0250 to 0.0274
 mW), whose tree the new floorplan changed, and in combinational power of the frame timer (0.002 to
 0.004 mW) and the FIFO pointer (0.000 to 0.004 mW). Clock power rose in every run (1.164 to 1.234
-mW at full load), and the fewer hold cells took combinational power down (0.600 to 0.507 mW). We
-did not find a fix for the ``c16i`` root within this release.
+mW at full load), and the fewer hold cells took combinational power down (0.600 to 0.507 mW). The
+``c16i`` hub, which the flow gathers at the centroid of its gates and free registers, moved from
+(1480, 1584) to (1632, 1618) um with the new floorplan, and the free ``c16i`` root's nets grew from
+4,064 to 5,373 um of half-perimeter wire (a script on both final databases). A hub nearer the
+``c16i`` pad would shorten that root but lengthen the gated branches that run at every other load.
+That trade was not tried in this release.
 
 Not done or not checked
 -----------------------
