@@ -23,6 +23,7 @@ FINAL_DEF := $(FLOW_WORK)/brookite_final.def
 MODES := func shift bist
 include flow/handoff.mk
 include scripts/pinout.mk
+include flow/eco.mk
 
 # INPUTS BY STAGE
 

@@ -97,7 +97,7 @@ to read-only registers are ignored and set no status bit. Bits not listed read 0
 =========  ================  ======  =======  =====================================================
 Address    Name              Access  Reset    Content
 =========  ================  ======  =======  =====================================================
-0x00       ``ID``            RO      0x7510   device identity
+0x00       ``ID``            RO      0x7511   device identity (0x7510 in release 1.2)
 0x01       ``CONTROL``       WO      0x0000   request bits, reads 0
 0x02       ``STATUS``        RO      0x0000   state and sticky error bits
 0x03       ``BIST_RESULT``   RO      0x0000   pass bit per macro
@@ -125,13 +125,15 @@ Bit    Name             Write 1 to
 0      ``SWAP``         request a connection page swap
 1      ``BIST_START``   start the memory BIST
 2      ``FILL_START``   start a block fill of the shadow page
+3      ``SWAP_CANCEL``  withdraw a pending page swap (release 1.3 on, see Page swap)
 8      ``CLEAR``        clear ``BIST_REFUSED`` and ``WRITE_REFUSED``
 =====  ===============  ===================================================================
 
 Writing 0 to a bit does nothing. When one write sets several bits they act in the order ``CLEAR``,
-``FILL_START``, ``SWAP``, ``BIST_START``, and each sees the effect of the ones before it. A fill and a
-swap in one write therefore give a fill followed by a pending swap, and ``BIST_START`` with either of
-them is refused.
+``FILL_START``, ``SWAP``, ``BIST_START``, ``SWAP_CANCEL``, and each sees the effect of the ones before
+it. A fill and a swap in one write therefore give a fill followed by a pending swap, and ``BIST_START``
+with either of them is refused. Release 1.2 ignores bit 3, so software that uses ``SWAP_CANCEL`` first
+reads ``ID``.
 
 STATUS (0x02)
 -------------
@@ -232,10 +234,19 @@ all of these hold:
 At that boundary ``ACTIVE_PAGE`` changes and ``SWAP_PENDING`` clears. Output frame ``F``, whose boundary
 it is, is the first that uses the new page, so the output frame starting 3 slots after that MFI is the
 first from the new page. The old active page becomes the shadow page and keeps its contents. A
-``SWAP`` while one is pending changes nothing and is not refused. There is no way to cancel a pending
-swap except reset.
+``SWAP`` while one is pending changes nothing and is not refused.
 
 While a swap is pending the shadow page is frozen, so ``CONN_DATA`` and ``FILL_START`` are refused.
+
+``CONTROL.SWAP_CANCEL`` withdraws a pending swap, for example when a protection switch makes the shadow
+page obsolete before the multiframe. ``SWAP_PENDING`` clears at the end of the write's CLK cycle,
+``ACTIVE_PAGE`` stays as it is, and the shadow page takes ``CONN_DATA`` and ``FILL_START`` again from
+the next CLK cycle. With no swap pending the bit does nothing. It is never refused and sets no sticky
+bit. A boundary acts before a write in its own CLK cycle, so a cancel that takes effect in the cycle in
+which a boundary applies the swap finds it already applied and does nothing. At any other boundary,
+for example one at which a fill still runs, the cancel withdraws the swap as usual. Software reads ``STATUS`` after a cancel: ``SWAP_PENDING``
+clear with ``ACTIVE_PAGE`` unchanged means that the swap was withdrawn, and a changed ``ACTIVE_PAGE``
+means that it was applied first. In release 1.2 only reset clears a pending swap.
 
 Memory BIST
 ===========
@@ -272,7 +283,8 @@ enable register write          BIST running                                  ``W
 ``BIST_START``                 see Memory BIST                               ``BIST_REFUSED``
 =============================  ============================================  ==================
 
-``CONN_ADDR``, ``FILL_DATA``, ``FILL_MODE``, ``BIST_CONFIG`` and ``CONTROL.CLEAR`` are never refused.
+``CONN_ADDR``, ``FILL_DATA``, ``FILL_MODE``, ``BIST_CONFIG``, ``CONTROL.CLEAR`` and
+``CONTROL.SWAP_CANCEL`` are never refused.
 
 Requests that meet
 ==================
@@ -311,6 +323,24 @@ Connection page
   about to become active.
 * **Writes to the shadow page and the engine's reads.** The engine reads only the active page, so
   writes to the shadow page never change an output frame in progress. The order is free.
+* **SWAP_CANCEL in the CLK cycle in which a boundary applies the swap.** The boundary applies the
+  swap first, so the page changes and the cancel does nothing. A cancel in the CLK cycle before withdraws the swap, and that
+  boundary applies none. A cancel in the CLK cycle after finds nothing pending and does nothing.
+* **SWAP and SWAP_CANCEL in one write.** ``SWAP_CANCEL`` acts after ``SWAP``, so after the write no
+  swap is pending, whether or not one was pending before. During BIST the ``SWAP`` part is refused
+  with ``WRITE_REFUSED`` as usual, and the cancel finds nothing pending.
+* **SWAP_CANCEL with BIST_START in one write.** ``BIST_START`` acts first and sees the pending swap, so
+  it is refused with ``BIST_REFUSED``. The cancel then withdraws the swap.
+* **SWAP_CANCEL with FILL_START in one write.** ``FILL_START`` acts first. With a swap pending it is
+  refused with ``WRITE_REFUSED``, and the cancel then withdraws the swap.
+* **SWAP_CANCEL while a fill runs with a swap pending behind it.** The swap is withdrawn and the fill
+  goes on to its end. ``CONN_DATA`` and ``FILL_START`` are refused until the fill ends, as for any
+  running fill, and are taken after it.
+* **SWAP_CANCEL while an accepted CONN_DATA write is unfinished.** The swap is withdrawn and the write
+  lands in the shadow page, which stays the shadow page.
+* **First CONN_DATA and FILL_START after a cancel.** Taken, if no fill and no BIST runs, from the CLK
+  cycle after the cancel. Since SPI commands are 32 SCLK cycles long, the next write after the cancel's
+  write always comes later than that.
 * **Engine read and register write on a single-port connection macro.** They never meet. Each page has
   its own pair of macros, the engine reads only the active pair and the register file writes only the
   shadow pair, and a swap waits for every write to finish. No arbitration exists or is needed.
@@ -337,6 +367,9 @@ BIST
 * **BIST_START with a fill or a pending swap.** Refused.
 * **Enable writes, CONN_DATA, FILL_START and SWAP during BIST.** Refused with ``WRITE_REFUSED``. The
   boundary does not latch enables while BIST runs.
+* **SWAP_CANCEL during BIST.** No swap can be pending during BIST, because ``SWAP`` is refused while
+  BIST runs and ``BIST_START`` is refused while a swap is pending. The cancel does nothing, is not
+  refused and does not disturb the run.
 * **BIST_CONFIG write during BIST.** Taken, used by the next run.
 * **BIST_START during BIST.** Refused with ``BIST_REFUSED``, and the running test goes on.
 
@@ -349,6 +382,12 @@ Pins
   dropped. That domain leaves reset on the second CLK rising edge with ``rst_n`` high, so a command
   that completes while CLK is stopped after a reset is dropped as well. The master must raise
   ``cs_n`` and start again after reset.
+* **SWAP_CANCEL after a reset.** Every reset of the CLK domain clears ``SWAP_PENDING``, and the bridge
+  executes no command in the first two CLK cycles after that domain's release, so a cancel at any
+  time after a reset of the CLK domain finds nothing pending and does nothing. A reset of the C16I
+  domain alone stops the boundaries but not the register file, so a pending swap stays pending and a
+  cancel withdraws it as usual. A reset of the SCLK domain alone drops no command that has completed,
+  so it does not meet a cancel.
 * **FPI off the 2,048-edge cadence.** The edge count restarts at 0 on that FPI. Bytes in the output
   frames that overlap the shortened frame are unspecified. Output enables still follow the entries and
   the applied enables.

@@ -170,7 +170,8 @@ slot 255 of frame ``F - 1`` (edge 7 of input frame ``F``). That strobe pulses ``
 the end of its CLK cycle the register file:
 
 * applies a pending connection page swap, if MFI was high at edge 0 of input frame ``F`` and no fill or
-  accepted connection write is unfinished (otherwise the swap stays pending)
+  accepted connection write is unfinished (otherwise the swap stays pending until it is applied or, from
+  release 1.3 on, withdrawn by ``CONTROL.SWAP_CANCEL``)
 * latches the requested stream enables into the applied enables, except while BIST runs.
 
 The output frame parity comes with the strobe (``strobe_frame`` plus one at slot 255), and the data
@@ -851,6 +852,46 @@ shadow page being written over SPI. Each figure comes from a separate testbench 
   follow the work.
 * A quarter load of two whole groups closes 6 of 8 group gates on each side and writes only 2 words per
   slot.
+
+Metal-only revision
+===================
+
+Release 1.3 is a metal-only revision of release 1.2. It adds ``CONTROL.SWAP_CANCEL``, which withdraws
+a pending connection page swap without a reset, and its ``ID`` reads 0x7511 (release 1.2: 0x7510). The
+interface document gives the bit and the outcome wherever it meets another request. The base layers of
+release 1.2 stay as they are, so the new logic is made from the spare cells.
+
+Logic
+-----
+
+The change is confined to ``registers``. A ``CONTROL`` write with bit 3 set clears ``swap_pending``
+at the end of its CLK cycle, unless the boundary applies the swap in that cycle, in which case the swap
+wins. It acts after a ``SWAP`` of the same write, so the two together leave no swap pending. No
+refusal or sticky bit depends on it. ``ID`` bit 0 becomes 1. No flop is added, and only two registers
+get a new next state: ``swap_pending`` and bit 0 of the bridge's read data register.
+
+Method
+------
+
+The release 1.2 RTL, constraints and flow scripts are frozen, so the build first makes the release 1.2
+database again. The RTL, testbench and reference model changes are patches that the build applies to
+copies. The ECO is then a stage on the release 1.2 final database:
+
+1. The patched RTL is synthesized with the release synthesis script.
+2. The patched netlist is compared with the release netlist register by register, and the registers
+   whose next state differs are the changed cones.
+3. Each changed cone is rewritten on nets of the layout. A net of the layout that is equal to a net of
+   the cone, from the same registers and ports, is used as it is, and only the rest is new logic.
+4. The new logic is mapped onto the spare kinds (NAND2, NOR2, inverter, multiplexer, AND-OR-invert,
+   buffer), and each cell is taken from the nearest cluster that still has that kind free.
+5. The spares' inputs move from their tie nets to the cone's nets, and each changed register's data
+   pin moves to the new output. Only the nets touched are routed again. No cell is added, moved,
+   resized or removed, and the clock tree and power grid stay as they are. The GDS is sealed and
+   filled again.
+
+A cone that needs a kind or a flop that no cluster offers would need a base-layer change, and the
+revision record would list it. The revision has its own sign-off configuration with the same limits
+and a frozen table against the release 1.2 database, and the project's own checks run on it too.
 
 Verification
 ============
