@@ -516,3 +516,87 @@ specification and the change in hand.
      - Fixed: the Size table takes the release figures, the setting is named, the trials are in
        the layout quality record, and Spare cells has its own section.
      - reading against the release 1.2 records
+
+Swap cancel revision
+====================
+
+Release 1.3 adds ``CONTROL.SWAP_CANCEL`` and ``ID`` 0x7511 as a metal-only change of release 1.2. Before
+the RTL patch was written, the change to the specification and the interface document, with the ECO
+method, was reviewed with only the requirements, the specification and the change in hand. The
+reviewed text already held the cases that meet (interface document, Requests that meet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - ``SWAP`` and ``SWAP_CANCEL`` in one write (0x0009) in the cycle in which a boundary applies a
+       pending swap: the Logic section let the swap win, which read as a swap left pending, while
+       the interface document said none is pending.
+     - blocks function
+     - Fixed in the documents: the cancel clears whatever the release 1.2 logic would leave
+       pending, with no exception, and the apply uses the state held before the cycle. The page
+       changes and none is pending.
+     - patched testbench, swap cancel run (combined write at the boundary sweep); crosscheck
+       against the patched model
+   * - CR-2
+     - "A boundary acts before a write in its own cycle" was stated for every write, and then
+       ``CONN_DATA``, ``FILL_START`` or ``BIST_START`` in the apply cycle would be taken, against
+       the refusal rules.
+     - documentation
+     - Fixed: every request is judged on the state before its cycle, as in release 1.2, and those
+       requests in the apply cycle are refused. A bullet says so.
+     - release 1.2 testbench on the revision's RTL (swap_pending run); swap cancel run
+   * - CR-3
+     - If the clock gate of ``swap_pending`` opened only for the events that changed it in release
+       1.2, a write with only bit 3 set would be lost, and a comparison of data pins would not see
+       it.
+     - blocks function
+     - None needed: the flop sits behind ``u_file_gate``, which opens on every register write. The
+       Logic section names the gate, and the method compares clock gate enables too.
+     - cone derivation (every clock gate enable compared); swap cancel run (write of 0x0008 alone)
+   * - CR-4
+     - Nothing showed that the revision is metal-only: the rebuilt release database could differ
+       from the released one, and a new seal and fill could change base layers.
+     - blocks release
+     - Fixed in the method: the rebuilt release layout is compared with the release 1.2 GDS, and
+       the revision's GDS is compared layer by layer with the rebuilt release. Any change below
+       Metal1 or on the top grid layers fails.
+     - sign-off frozen check (base layers, placement); mask comparison of the revision; record item
+       of the rebuilt release
+   * - CR-5
+     - New nets are not timed before they are kept, the spares have no delay cell, and cells taken
+       one by one from the nearest cluster can land far apart.
+     - timing risk
+     - Partly fixed: the patch drives the first net of a buffer chain ahead of the changed
+       register, and a cone's cells come from one cluster where it has them. Spare buffers are the
+       only hold repair that the change allows.
+     - sign-off slack check in every mode and corner; slack on the ECO nets in the revision record
+   * - CR-6
+     - ``make check-spares`` expects every spare tied, so it fails on the revision, and nothing lists
+       the spares that now carry logic.
+     - documentation
+     - Fixed: the ECO writes the list of spares it used with their nets, and the spare check on the
+       revision checks those as used and every other spare as tied.
+     - spare check on the revision's database
+   * - CR-7
+     - No run covered ``SWAP_CANCEL`` or ``ID`` 0x7511, and the cycles beside the boundary cannot be
+       chosen from the pins.
+     - blocks verification
+     - Fixed: the patched testbench sweeps the cancel over consecutive CLK cycles around the
+       boundary and checks one of the two outcomes at each, and has directed runs for every case
+       that meets, plus a random crosscheck with the cancel. An RTL assertion covers the case that
+       the pins cannot reach.
+     - patched testbench on the RTL and both netlists; mutation check of the new logic
+   * - CR-8
+     - The reset case said a cancel finds nothing pending at any time after a reset, and that a swap
+       stays pending across a C16I reset alone, which ``rst_n`` would have cleared.
+     - documentation
+     - Fixed in the interface document: a cancel before the first ``SWAP`` after a CLK reset finds
+       nothing, and a swap requested while only the C16I domain is in reset stays pending.
+     - swap cancel run (cancel after each reset)

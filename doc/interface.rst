@@ -242,8 +242,9 @@ While a swap is pending the shadow page is frozen, so ``CONN_DATA`` and ``FILL_S
 page obsolete before the multiframe. ``SWAP_PENDING`` clears at the end of the write's CLK cycle,
 ``ACTIVE_PAGE`` stays as it is, and the shadow page takes ``CONN_DATA`` and ``FILL_START`` again from
 the next CLK cycle. With no swap pending the bit does nothing. It is never refused and sets no sticky
-bit. A boundary acts before a write in its own CLK cycle, so a cancel that takes effect in the cycle in
-which a boundary applies the swap finds it already applied and does nothing. At any other boundary,
+bit. Every request of a write is judged on the state held before its CLK cycle, as in release 1.2.
+In the cycle in which a boundary applies the swap, the page change is therefore already decided, and
+a cancel there cannot stop it. After that cycle no swap is pending either way. At any other boundary,
 for example one at which a fill still runs, the cancel withdraws the swap as usual. Software reads ``STATUS`` after a cancel: ``SWAP_PENDING``
 clear with ``ACTIVE_PAGE`` unchanged means that the swap was withdrawn, and a changed ``ACTIVE_PAGE``
 means that it was applied first. In release 1.2 only reset clears a pending swap.
@@ -323,11 +324,15 @@ Connection page
   about to become active.
 * **Writes to the shadow page and the engine's reads.** The engine reads only the active page, so
   writes to the shadow page never change an output frame in progress. The order is free.
-* **SWAP_CANCEL in the CLK cycle in which a boundary applies the swap.** The boundary applies the
-  swap first, so the page changes and the cancel does nothing. A cancel in the CLK cycle before withdraws the swap, and that
-  boundary applies none. A cancel in the CLK cycle after finds nothing pending and does nothing.
+* **SWAP_CANCEL in the CLK cycle in which a boundary applies the swap.** The page changes, and no
+  swap is pending after the cycle, so the cancel has no effect of its own. A cancel in the CLK cycle
+  before withdraws the swap, and that boundary applies none. A cancel in the CLK cycle after finds
+  nothing pending and does nothing.
+* **CONN_DATA, FILL_START or BIST_START in the CLK cycle in which a boundary applies the swap.**
+  Refused as in release 1.2, because ``SWAP_PENDING`` is still set in that cycle.
 * **SWAP and SWAP_CANCEL in one write.** ``SWAP_CANCEL`` acts after ``SWAP``, so after the write no
-  swap is pending, whether or not one was pending before. During BIST the ``SWAP`` part is refused
+  swap is pending, whether or not one was pending before, and also in the cycle in which a boundary
+  applies a pending swap (the page then changes). During BIST the ``SWAP`` part is refused
   with ``WRITE_REFUSED`` as usual, and the cancel finds nothing pending.
 * **SWAP_CANCEL with BIST_START in one write.** ``BIST_START`` acts first and sees the pending swap, so
   it is refused with ``BIST_REFUSED``. The cancel then withdraws the swap.
@@ -336,8 +341,10 @@ Connection page
 * **SWAP_CANCEL while a fill runs with a swap pending behind it.** The swap is withdrawn and the fill
   goes on to its end. ``CONN_DATA`` and ``FILL_START`` are refused until the fill ends, as for any
   running fill, and are taken after it.
-* **SWAP_CANCEL while an accepted CONN_DATA write is unfinished.** The swap is withdrawn and the write
-  lands in the shadow page, which stays the shadow page.
+* **SWAP_CANCEL while an accepted CONN_DATA write is unfinished.** This cannot occur, because a
+  ``CONN_DATA`` write finishes within a few CLK cycles and the next SPI command comes at least 32 SCLK
+  cycles (160 CLK cycles) later. An RTL assertion checks it. If it did occur, the swap would be
+  withdrawn and the write would land in the shadow page, which stays the shadow page.
 * **First CONN_DATA and FILL_START after a cancel.** Taken, if no fill and no BIST runs, from the CLK
   cycle after the cancel. Since SPI commands are 32 SCLK cycles long, the next write after the cancel's
   write always comes later than that.
@@ -383,11 +390,11 @@ Pins
   that completes while CLK is stopped after a reset is dropped as well. The master must raise
   ``cs_n`` and start again after reset.
 * **SWAP_CANCEL after a reset.** Every reset of the CLK domain clears ``SWAP_PENDING``, and the bridge
-  executes no command in the first two CLK cycles after that domain's release, so a cancel at any
-  time after a reset of the CLK domain finds nothing pending and does nothing. A reset of the C16I
-  domain alone stops the boundaries but not the register file, so a pending swap stays pending and a
-  cancel withdraws it as usual. A reset of the SCLK domain alone drops no command that has completed,
-  so it does not meet a cancel.
+  executes no command in the first two CLK cycles after that domain's release. A cancel before the
+  first ``SWAP`` after such a reset therefore finds nothing pending and does nothing. While the C16I
+  domain alone is still in reset, no boundary comes, so a swap requested in that time stays pending
+  and a cancel withdraws it as usual. A reset of the SCLK domain alone drops no command that has
+  completed, so it does not meet a cancel.
 * **FPI off the 2,048-edge cadence.** The edge count restarts at 0 on that FPI. Bytes in the output
   frames that overlap the shortened frame are unspecified. Output enables still follow the entries and
   the applied enables.

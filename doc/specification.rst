@@ -865,10 +865,14 @@ Logic
 -----
 
 The change is confined to ``registers``. A ``CONTROL`` write with bit 3 set clears ``swap_pending``
-at the end of its CLK cycle, unless the boundary applies the swap in that cycle, in which case the swap
-wins. It acts after a ``SWAP`` of the same write, so the two together leave no swap pending. No
-refusal or sticky bit depends on it. ``ID`` bit 0 becomes 1. No flop is added, and only two registers
-get a new next state: ``swap_pending`` and bit 0 of the bridge's read data register.
+at the end of its CLK cycle: its next state is the release 1.2 next state and not the cancel. The
+boundary's page change uses the state held before the cycle, so a cancel in the cycle in which the
+swap is applied does not stop it, and a ``SWAP`` in the same write as the cancel leaves none pending.
+No refusal or sticky bit depends on the cancel. ``swap_pending`` is clocked by the register file's
+clock gate (``u_file_gate``), whose enable holds in every cycle with a register write, so a write
+with only bit 3 set clocks the flop and the gate needs no change. ``ID`` bit 0 becomes 1. No flop
+is added, and only two registers get a new next state: ``swap_pending`` and bit 0 of the bridge's
+read data register. No clock gate enable changes.
 
 Method
 ------
@@ -878,16 +882,19 @@ database again. The RTL, testbench and reference model changes are patches that 
 copies. The ECO is then a stage on the release 1.2 final database:
 
 1. The patched RTL is synthesized with the release synthesis script.
-2. The patched netlist is compared with the release netlist register by register, and the registers
-   whose next state differs are the changed cones.
+2. The patched netlist is compared with the release netlist register by register, clock gate
+   enables included, and the registers whose next state differs are the changed cones.
 3. Each changed cone is rewritten on nets of the layout. A net of the layout that is equal to a net of
    the cone, from the same registers and ports, is used as it is, and only the rest is new logic.
 4. The new logic is mapped onto the spare kinds (NAND2, NOR2, inverter, multiplexer, AND-OR-invert,
-   buffer), and each cell is taken from the nearest cluster that still has that kind free.
+   buffer), and the cells are taken from the clusters nearest to the pins that they connect, one
+   cone's cells from one cluster where it has them. The patch drives the first net of any buffer or
+   delay chain ahead of a changed register, so the hold cells of release 1.2 stay in the path.
 5. The spares' inputs move from their tie nets to the cone's nets, and each changed register's data
    pin moves to the new output. Only the nets touched are routed again. No cell is added, moved,
    resized or removed, and the clock tree and power grid stay as they are. The GDS is sealed and
-   filled again.
+   filled again, and every layer below Metal1, TopMetal1, TopMetal2 and their vias are compared with
+   the release 1.2 GDS, which must match exactly.
 
 A cone that needs a kind or a flop that no cluster offers would need a base-layer change, and the
 revision record would list it. The revision has its own sign-off configuration with the same limits
