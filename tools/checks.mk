@@ -8,7 +8,10 @@ FLOW_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/brookite/base
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_CHAIN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
 RESET_NETLIST ?= $(SCAN_NETLIST)
+RESET_RTL ?= $(wildcard rtl/*.sv)
 RESET_ARGS ?=
+SPARE_USED ?=
+SPARE_USED_ARGS = $(if $(SPARE_USED),--used $(SPARE_USED))
 
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := \
@@ -39,7 +42,7 @@ endef
 # The spare cells of the netlist are counted apart, and every other scan flop must be in a chain.
 scan-shift:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/netlist_spares.py --netlist $(SCAN_NETLIST) --chain-report $(SCAN_CHAIN_REPORT)
+	python3 scripts/netlist_spares.py --netlist $(SCAN_NETLIST) --chain-report $(SCAN_CHAIN_REPORT) $(SPARE_USED_ARGS)
 	status=0; $(SIMULATE) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
 	  +chain_report=$(SCAN_CHAIN_REPORT) > $(CHECKS_DIR)/scan_shift.log 2>&1 || status=$$?; \
 	$(call simulation_result,$(CHECKS_DIR)/scan_shift.log,scan shift)
@@ -50,13 +53,13 @@ reset-sim: reset-sim-rtl reset-sim-netlist
 
 reset-sim-rtl:
 	mkdir -p $(CHECKS_DIR)
-	status=0; $(SIMULATE) --top reset_tb tests/reset/reset_tb.sv $(wildcard rtl/*.sv) $(RESET_ARGS) \
+	status=0; $(SIMULATE) --top reset_tb tests/reset/reset_tb.sv $(RESET_RTL) $(RESET_ARGS) \
 	  > $(CHECKS_DIR)/reset_rtl.log 2>&1 || status=$$?; \
 	$(call simulation_result,$(CHECKS_DIR)/reset_rtl.log,reset)
 
 reset-sim-netlist:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/netlist_spares.py --netlist $(RESET_NETLIST)
+	python3 scripts/netlist_spares.py --netlist $(RESET_NETLIST) $(SPARE_USED_ARGS)
 	status=0; $(SIMULATE) --top reset_tb tests/reset/reset_tb.sv $(RESET_NETLIST) $(RESET_ARGS) \
 	  > $(CHECKS_DIR)/reset_netlist.log 2>&1 || status=$$?; \
 	$(call simulation_result,$(CHECKS_DIR)/reset_netlist.log,reset)
