@@ -16,9 +16,26 @@ if {![array size expected]} {
   lappend problems "$::env(SPARE_REPORT) lists no spare cell"
 }
 
+# SPARES THAT A METAL-ONLY CHANGE WIRED IN
+
+array set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set stream [open $::env(SPARE_USED)]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match spare_* [lindex $line 0]]} {
+      set used([lindex $line 0]) 1
+    }
+  }
+  close $stream
+  if {![array size used]} {
+    lappend problems "$::env(SPARE_USED) names no spare cell"
+  }
+}
+
 # EACH SPARE CELL
 
 array set kinds {}
+set used_found 0
 array set clusters {}
 array set tie_nets {}
 set found 0
@@ -43,6 +60,23 @@ foreach inst [$block getInsts] {
   incr kinds($kind,$master)
   if {![$inst isPlaced]} {
     lappend problems "$name is [$inst getPlacementStatus]"
+  }
+
+  # A used spare has every pin wired to the logic and may have lost its dont_touch
+  if {[info exists used($name)]} {
+    incr used_found
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL"} {
+          lappend problems "$name/$pin is on no supply net"
+        }
+      } elseif {$net eq "NULL" || [string match spare_*_low_* [$net getName]]} {
+        lappend problems "used spare $name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+    continue
   }
   if {$kind eq "flop"} {
     incr flops_touched [$inst isDoNotTouch]
@@ -111,6 +145,12 @@ foreach key [lsort [array names kinds]] {
 puts "check_spares: $found of [array size expected] spare cells in [array size clusters] clusters,\
   $loads inputs on [array size tie_nets] tie nets"
 puts "check_spares: dont_touch on $flops_touched flops, missing on $gates_free other spare cells"
+if {[array size used]} {
+  puts "check_spares: $used_found of [array size used] listed spare cells found, used by the metal-only change"
+  if {$used_found != [array size used]} {
+    lappend problems "[expr {[array size used] - $used_found}] listed spare cells are missing"
+  }
+}
 if {$gates_free} {
   lappend problems "$gates_free spare gates, buffers or ties lost their dont_touch"
 }
@@ -121,4 +161,8 @@ if {[llength $problems]} {
   puts "check_spares: FAIL [llength $problems] faults"
   exit 1
 }
-puts "check_spares: PASS every spare cell placed, inputs tied low, outputs open"
+if {[array size used]} {
+  puts "check_spares: PASS every spare cell placed, the used ones wired, the others with inputs tied low and outputs open"
+} else {
+  puts "check_spares: PASS every spare cell placed, inputs tied low, outputs open"
+}

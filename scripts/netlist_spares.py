@@ -50,6 +50,35 @@ def chain_length(path):
     return chains, total
 
 
+def read_used(path):
+    """Spare cells that a metal-only change wired into the logic: the first word of each line."""
+    used = set()
+    for line in open(path):
+        words = line.split()
+        if words and words[0].startswith(SPARE_PREFIX):
+            used.add(words[0])
+    if not used:
+        fail(f"{path} names no spare cell")
+    return used
+
+
+def check_used(instances, used, ties):
+    faults = []
+    for name in sorted(used):
+        if name not in instances:
+            faults.append(f"used spare {name} is missing")
+            continue
+        master, pins = instances[name]
+        if not any(net for pin, net in pins.items() if pin in OUTPUT_PINS):
+            faults.append(f"used spare {name} drives no net")
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS and (not net or net in ties):
+                faults.append(f"used spare {name}/{pin} is on {net or 'no net'}")
+    if faults:
+        fail(f"{len(faults)} faults, first {faults[0]}")
+    print(f"spare cells: {len(used)} used by the metal-only change, every input and output wired")
+
+
 def check_spares(instances, spares):
     # TIES AND THEIR NETS
     tie_loads = defaultdict(list)
@@ -90,10 +119,16 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cells of a layout netlist, counted apart from the design's cells")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chain-report", help="the stitcher's chain report, to hold the scan flops against")
+    parser.add_argument("--used", help="list of the spare cells that a metal-only change wired in")
     arguments = parser.parse_args()
 
     instances = read_instances(arguments.netlist)
     spares = {name: cell for name, cell in instances.items() if name.startswith(SPARE_PREFIX)}
+    if arguments.used:
+        used = read_used(arguments.used)
+        ties = {pins.get("L_LO") for master, pins in spares.values() if master == SPARE_TIE}
+        check_used(instances, used, ties)
+        spares = {name: cell for name, cell in spares.items() if name not in used}
     if spares:
         check_spares(instances, spares)
     else:

@@ -19,6 +19,7 @@ MEASURE_POWER_TESTS ?= workload quarter_spread quarter_grouped idle
 MEASURE_POWER_CORNERS ?= slow_1p08V_125C typ_1p20V_25C
 MEASURE_POWER_LIMIT_CORNER ?= slow_1p08V_125C
 MEASURE_POWER_THREADS ?= 2
+MEASURE_POWER_BEFORE ?=
 MEASURE_STREAM_INPUTS ?= sti[*] fpi mfi
 MEASURE_STREAM_OUTPUTS ?= sto[*] fpo
 
@@ -144,7 +145,8 @@ measure-power-ratios: power-reports
 	$(call measure_run,power_ratios,$(MEASURE_POWER_DIR)/power_ratios.log,\
 		$(MEASURE_PYTHON) scripts/measure/power_ratios.py --reports $(MEASURE_POWER_DIR) \
 		--corners $(MEASURE_POWER_CORNERS) --limit-corner $(MEASURE_POWER_LIMIT_CORNER) \
-		--netlist $(MEASURE_NETLIST) --parasitics $(MEASURE_PARASITICS)) \
+		--netlist $(MEASURE_NETLIST) --parasitics $(MEASURE_PARASITICS) \
+		$(if $(MEASURE_POWER_BEFORE),--before $(MEASURE_POWER_BEFORE))) \
 	exit $$status
 
 # CELL BUDGET

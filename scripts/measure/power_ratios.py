@@ -78,6 +78,25 @@ def read_report(path, test, corner, netlist, spef):
     return power
 
 
+def read_reports(folder, netlist, parasitics, corners, tests):
+    power = {}
+    bad = []
+    for corner in corners:
+        spef = str(Path(parasitics) / f"{corner}.spef")
+        for test in tests:
+            path = Path(folder) / corner / f"{test}.rpt"
+            try:
+                power[corner, test] = read_report(path, test, corner, netlist, spef)
+            except (BadReport, OSError, ValueError) as error:
+                bad.append(str(error))
+                print(f"power_ratios: FAIL {error}")
+    if bad:
+        print(f"power_ratios: FAIL cannot measure: {len(bad)} of {len(tests) * len(corners)} reports unusable")
+        sys.exit(1)
+    print(f"power_ratios: reports in {folder} from {netlist} and {parasitics}")
+    return power
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -96,6 +115,8 @@ def main():
     parser.add_argument("--full", default="workload")
     parser.add_argument("--quarter", nargs="+", default=["quarter_spread", "quarter_grouped"])
     parser.add_argument("--idle", default="idle")
+    parser.add_argument("--before", nargs=3, metavar=("REPORTS", "NETLIST", "PARASITICS"),
+                        help="reports of an earlier layout, listed beside these")
     arguments = parser.parse_args()
 
     tests = [arguments.full, *arguments.quarter, arguments.idle]
@@ -105,21 +126,8 @@ def main():
         sys.exit(1)
 
     # REPORTS
-    power = {}
-    bad = []
-    for corner in arguments.corners:
-        spef = str(Path(arguments.parasitics) / f"{corner}.spef")
-        for test in tests:
-            path = Path(arguments.reports) / corner / f"{test}.rpt"
-            try:
-                power[corner, test] = read_report(path, test, corner, arguments.netlist, spef)
-            except (BadReport, OSError, ValueError) as error:
-                bad.append(str(error))
-                print(f"power_ratios: FAIL {error}")
-    if bad:
-        print(f"power_ratios: FAIL cannot measure: {len(bad)} of {len(tests) * len(arguments.corners)} reports unusable")
-        sys.exit(1)
-    print(f"power_ratios: reports in {arguments.reports} from {arguments.netlist} and {arguments.parasitics}")
+    power = read_reports(arguments.reports, arguments.netlist, arguments.parasitics, arguments.corners, tests)
+    before = read_reports(*arguments.before, arguments.corners, tests) if arguments.before else None
 
     # RATIOS
     misses = []
@@ -174,6 +182,18 @@ def main():
             for corner in arguments.corners for test in tests]
     for line in table(header, rows):
         print(f"power_ratios: | {line}")
+    if before:
+        header = ["Corner", "Run", "Before (mW)", "After (mW)", "Change (mW)", "Before", "After"]
+        rows = []
+        for corner in arguments.corners:
+            for test in tests:
+                old = before[corner, test]["standard_cells_mw"]
+                new = power[corner, test]["standard_cells_mw"]
+                rows.append([corner, test, f"{old:.4f}", f"{new:.4f}", f"{new - old:+.4f}",
+                             f"{100 * old / before[corner, arguments.full]['standard_cells_mw']:.1f}%",
+                             f"{100 * new / power[corner, arguments.full]['standard_cells_mw']:.1f}%"])
+        for line in table(header, rows):
+            print(f"power_ratios: | {line}")
 
     if misses:
         print(f"power_ratios: FAIL {'; '.join(misses)}")
