@@ -248,17 +248,22 @@ signoff-bench:
 
 test: model-test pointer-test signoff-bench
 
-ci: test place equivalence-check early
+ci: test eco-test place equivalence-check early
 
 # SIGN-OFF
 
-# The sign-off command first, then the project's own checks of what it does not measure. The own
-# checks run on past a failing one, so that a listed miss hides none of the others.
+# The sign-off command first, then the project's own checks of what it does not measure, for the
+# release 1.2 layout and then for the metal-only revision on it. The own checks run on past a failing
+# one, so that a listed miss hides none of the others. Release 1.2's figures stay the record of the
+# frozen layout, so its run is held to them and SIGNOFF_FLAGS (such as --record) go to the revision.
 .PHONY: signoff own-checks
 SIGNOFF_FLAGS ?=
 signoff: $(STAMPS)/finish.done
-	signoff run signoff/brookite.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) -k --no-print-directory own-checks
+	status=0; \
+	signoff run signoff/brookite.toml -j 4 || status=1; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
 
 own-checks: scan-shift reset-sim measure check-spares
 

@@ -44,3 +44,50 @@ eco-synth: $(STAMPS)/eco_synth.done
 .PHONY: eco-synthesize
 eco-synthesize:
 	$(call synthesize,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
+
+# LAYOUT AND SIGN-OFF OF THE REVISION
+
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/brookite/eco1
+ECO_SIGNOFF := build/signoff/$(ECO_NAME)
+ECO_SPARES_USED := $(ECO_DIR)/layout/spares_used.txt
+
+-include flow/eco/derive.mk
+-include flow/eco/layout.mk
+
+.PHONY: signoff-eco1 own-checks-eco1 check-spares-eco1
+
+signoff-eco1: eco-final
+	status=0; signoff run signoff/$(ECO_NAME).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory own-checks-eco1 || status=1; \
+	exit $$status
+
+# The spares that the change wired in are checked as used, and all others as still tied.
+check-spares-eco1:
+	mkdir -p $(FLOW_WORK)/checks
+	status=0; for stage in 6_1_fill 6_final; do \
+	  log=$(FLOW_WORK)/checks/spares_eco1_$$stage.log; \
+	  LAYOUT_DB=$(ECO_RESULTS)/$$stage.odb SPARE_REPORT=$(SPARE_REPORT) SPARE_USED=$(ECO_SPARES_USED) \
+	    $(ROUTER) -exit -no_splash flow/check_spares.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^check_spares:' $$log | sed "s|^|eco1 $$stage |" || { tail -5 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# The project's own checks on the revision's layout, with the release's power beside it
+ECO_OWN_CHECKS := scan-shift reset-sim measure check-spares-eco1 bist-gate
+own-checks-eco1:
+	$(MAKE) -k --no-print-directory $(ECO_OWN_CHECKS) \
+	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v RESET_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  RESET_RTL="$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))" CHECKS_DIR=build/checks/eco1 \
+	  SPARE_USED=$(ECO_SPARES_USED) \
+	  MEASURE_SIGNOFF=$(ECO_SIGNOFF) MEASURE_GDS=build/flow/brookite_eco1.gds MEASURE_DIR=build/measure/eco1 \
+	  MEASURE_CONFIG=signoff/$(ECO_NAME).toml MEASURE_IR_CONFIG=signoff/$(ECO_NAME).toml \
+	  MEASURE_DESIGN_JSON=eco/design.json \
+	  MEASURE_POWER_BEFORE="build/measure/power build/signoff/brookite/layout/final.v build/signoff/brookite/parasitics" \
+	  BIST_DIR=build/bist/eco1 BIST_NETLIST=$(ECO_RESULTS)/6_final.v BIST_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb
+
+# CONTINUOUS INTEGRATION
+
+# The patches must apply, and the revision's testbench must pass on its RTL.
+.PHONY: eco-test
+eco-test: $(STAMPS)/eco_sources.done
+	signoff run signoff/$(ECO_NAME).toml -j 4 --only lock,design,bench --out build/signoff/$(ECO_NAME).ci
