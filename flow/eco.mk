@@ -73,7 +73,7 @@ check-spares-eco1:
 	exit $$status
 
 # The project's own checks on the revision's layout, with the release's power beside it
-ECO_OWN_CHECKS := scan-shift reset-sim measure check-spares-eco1 bist-gate
+ECO_OWN_CHECKS := scan-shift reset-sim measure measure-eco-net-slack check-spares-eco1 bist-gate
 own-checks-eco1:
 	$(MAKE) -k --no-print-directory $(ECO_OWN_CHECKS) \
 	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v RESET_NETLIST=$(ECO_RESULTS)/6_final.v \
@@ -91,3 +91,16 @@ own-checks-eco1:
 .PHONY: eco-test
 eco-test: $(STAMPS)/eco_sources.done
 	signoff run signoff/$(ECO_NAME).toml -j 4 --only lock,design,bench --out build/signoff/$(ECO_NAME).ci
+
+# SLACK ON THE NETS OF THE CHANGE
+ECO_NETS := $(ECO_DIR)/layout/eco_nets.txt
+.PHONY: measure-eco-net-slack
+measure-eco-net-slack:
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
+		$(call measure_run,eco_net_slack,$(MEASURE_DIR)/eco_net_slack.$(mode).$(corner).log,\
+		MEASURE_MODE=$(mode) MEASURE_CORNER=$(corner) MEASURE_DB=$(MEASURE_DB) \
+		MEASURE_SPEF=$(MEASURE_PARASITICS)/$(corner).spef MEASURE_SDC=$(MEASURE_CONSTRAINTS)/$(mode).sdc \
+		MEASURE_LIBS="$(call measure_libs,$(corner))" MEASURE_ECO_NETS=$(ECO_NETS) \
+		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/eco_net_slack.tcl))) \
+	exit $$status
