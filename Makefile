@@ -8,6 +8,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/power.mk
 include tools/bist.mk
+include tools/eco_map.mk
 include scripts/measure/measure.mk
 
 export NUM_CORES ?= 4

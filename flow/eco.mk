@@ -51,7 +51,7 @@ ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/brookite/eco1
 ECO_SIGNOFF := build/signoff/$(ECO_NAME)
 ECO_SPARES_USED := $(ECO_DIR)/layout/spares_used.txt
 
--include flow/eco/derive.mk
+include flow/eco/derive.mk
 -include flow/eco/layout.mk
 
 .PHONY: signoff-eco1 own-checks-eco1 check-spares-eco1
