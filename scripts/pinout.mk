@@ -7,3 +7,12 @@ PINOUT_DOC ?= doc/pinout.rst
 .PHONY: pinout
 pinout: $(STAMPS)/final.done
 	python3 scripts/pinout.py --def $(PINOUT_DEF) --lef $(PINOUT_LEFS) --out $(PINOUT_DOC)
+
+# The revision must keep every pad, so its pinout must equal the committed one.
+ECO_PINOUT_DEF ?= $(FLOW_WORK)/brookite_eco1_final.def
+.PHONY: pinout-check
+pinout-check:
+	mkdir -p build/checks
+	python3 scripts/pinout.py --def $(ECO_PINOUT_DEF) --lef $(PINOUT_LEFS) --out build/checks/pinout_eco1.rst
+	cmp build/checks/pinout_eco1.rst $(PINOUT_DOC)
+	@echo "pinout: the revision's pads equal $(PINOUT_DOC)"
