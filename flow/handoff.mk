@@ -1,14 +1,16 @@
 # HAND-OFF VIEWS
 
+# The views are those of the metal-only revision, release 1.3.
 HANDOFF ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
-HANDOFF_DB = $(RESULTS)/6_final.odb
+HANDOFF_DB = $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS = $(ECO_GDS)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF)/brookite_%.spef)
 HANDOFF_VIEWS = $(HANDOFF)/brookite.gds $(HANDOFF)/brookite.lef $(HANDOFF)/brookite.v \
   $(HANDOFF)/brookite_supplies.v $(HANDOFF_CORNERS:%=$(HANDOFF)/brookite_%.lib) $(HANDOFF_SPEFS) \
   $(MODES:%=$(HANDOFF)/brookite_%.sdc)
-HANDOFF_INPUTS = $(HANDOFF_DB) $(FINISHED_GDS) $(wildcard constraints/*.sdc) $(wildcard flow/handoff/*.tcl) \
+HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_GDS) $(wildcard constraints/*.sdc) $(wildcard flow/handoff/*.tcl) \
   flow/handoff.mk tools/flow.mk
 EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_CHECK = status=0; for view in $(HANDOFF_VIEWS); do \
@@ -37,7 +39,7 @@ endef
 handoff: $(HANDOFF)/handoff.done
 	@$(HANDOFF_CHECK)
 
-$(HANDOFF)/handoff.inputs: $(STAMPS)/finish.done FORCE
+$(HANDOFF)/handoff.inputs: $(STAMPS)/eco_final.done FORCE
 	@mkdir -p $(HANDOFF)
 	@$(call hash_files,$@,$(HANDOFF_INPUTS))
 
@@ -46,7 +48,7 @@ $(HANDOFF)/handoff.inputs: $(STAMPS)/finish.done FORCE
 $(HANDOFF)/handoff.done: $(HANDOFF)/handoff.inputs
 	rm -rf $@ $(HANDOFF_VIEWS) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS)
-	cp $(FINISHED_GDS) $(HANDOFF)/brookite.gds
+	cp $(HANDOFF_GDS) $(HANDOFF)/brookite.gds
 	LAYOUT_DB=$(HANDOFF_DB) HANDOFF_LEF=$(HANDOFF)/brookite.lef \
 	  $(call router,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
 	LAYOUT_DB=$(HANDOFF_DB) HANDOFF_NETLIST=$(HANDOFF)/brookite.v HANDOFF_SUPPLY_NETLIST=$(HANDOFF)/brookite_supplies.v \
