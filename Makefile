@@ -25,6 +25,7 @@ MODES := func shift bist
 include flow/handoff.mk
 include scripts/pinout.mk
 include flow/eco.mk
+include tests/eco.mk
 
 # INPUTS BY STAGE
 
