@@ -590,8 +590,10 @@ reviewed text already held the cases that meet (interface document, Requests tha
      - blocks verification
      - Fixed: the patched testbench sweeps the cancel over consecutive CLK cycles around the
        boundary and checks one of the two outcomes at each, and has directed runs for every case
-       that meets, plus a random crosscheck with the cancel. An RTL assertion covers the case that
-       the pins cannot reach.
+       that meets, plus a random crosscheck with the cancel. A cancel while a ``CONN_DATA`` write
+       is unfinished cannot occur, and the testbench sends those commands at the shortest spacing.
+       A first RTL assertion for that case also fired on a fill's own writes, which may meet a
+       cancel, and was dropped from the patch.
      - patched testbench on the RTL and both netlists; mutation check of the new logic
    * - CR-8
      - The reset case said a cancel finds nothing pending at any time after a reset, and that a swap

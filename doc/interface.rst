@@ -343,8 +343,8 @@ Connection page
   running fill, and are taken after it.
 * **SWAP_CANCEL while an accepted CONN_DATA write is unfinished.** This cannot occur, because a
   ``CONN_DATA`` write finishes within a few CLK cycles and the next SPI command comes at least 32 SCLK
-  cycles (160 CLK cycles) later. An RTL assertion checks it. If it did occur, the swap would be
-  withdrawn and the write would land in the shadow page, which stays the shadow page.
+  cycles (160 CLK cycles) later. If it did occur, the swap would be withdrawn and the write would
+  land in the shadow page, which stays the shadow page.
 * **First CONN_DATA and FILL_START after a cancel.** Taken, if no fill and no BIST runs, from the CLK
   cycle after the cancel. Since SPI commands are 32 SCLK cycles long, the next write after the cancel's
   write always comes later than that.

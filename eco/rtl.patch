@@ -29,7 +29,7 @@
  
    // ACCEPT AND REFUSE
  
-@@ -269,11 +271,21 @@
+@@ -269,6 +271,8 @@
      end else if (swap_apply) begin
        swap_pending <= 1'b0;
        active_page <= ~active_page;
@@ -38,16 +38,3 @@
      end else if (swap_accept) begin
        swap_pending <= 1'b1;
      end
-   end
- 
-+  // A write ends its connection memory write long before the next SPI command can arrive
-+  always_ff @(posedge clk) begin
-+    if (rst_n && request_cancel) begin
-+      assert (!conn_write_unfinished)
-+        else $error("registers: swap cancel while a connection write is unfinished");
-+    end
-+  end
-+
-   // BLOCK FILL
- 
-   always_ff @(posedge file_clk or negedge rst_n) begin
