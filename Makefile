@@ -250,7 +250,7 @@ signoff-bench:
 
 test: model-test pointer-test signoff-bench
 
-ci: test eco-test place equivalence-check early
+ci: test eco-model-test eco-test place equivalence-check early
 
 # SIGN-OFF
 

@@ -152,3 +152,22 @@ each cluster and cell.
 A metal-only change moves the inputs of the spares it needs from the tie net to the new logic and
 connects their outputs, then routes only the nets it touched. Diffusion, poly and every placed cell
 stay as they are, so only the metal and via masks change. The figures are those of release 1.2.
+
+Revision 1.3
+============
+
+Release 1.3 is a metal-only revision of release 1.2 with the same pads, pinout, package, board
+load, clocks and supplies. Software tells the two apart by ``ID``: 0x7510 for release 1.2 and 0x7511
+for release 1.3. The revision adds ``CONTROL.SWAP_CANCEL`` (bit 3), which withdraws a pending page
+swap, for example after a protection switch has made the shadow page obsolete. Release 1.2 ignores
+the bit, so a driver that serves both reads ``ID`` first and, on release 1.2, falls back to a reset
+to clear a pending swap. The interface document gives every case in which the cancel meets another
+request.
+
+The revision was made with four of the 444 spare gates (two inverters and an AND-OR-invert in the
+cluster beside the register file, and one AND-OR-invert in the cluster next to it). Only the masks
+of Metal2 to Metal5 and Via1 to Via4 differ from release 1.2. Every layer below Metal1, Metal1
+itself, TopMetal1, TopMetal2 and their vias are unchanged. The hand-off views of ``make handoff``
+are those of release 1.3, and the timing models, SPEF and netlists replace the release 1.2 views.
+The spares used are no longer spare, so 588 spare cells (440 gates and flops) remain for a later
+change.

@@ -337,7 +337,8 @@ Connection page
 * **SWAP_CANCEL with BIST_START in one write.** ``BIST_START`` acts first and sees the pending swap, so
   it is refused with ``BIST_REFUSED``. The cancel then withdraws the swap.
 * **SWAP_CANCEL with FILL_START in one write.** ``FILL_START`` acts first. With a swap pending it is
-  refused with ``WRITE_REFUSED``, and the cancel then withdraws the swap.
+  refused with ``WRITE_REFUSED``, and the cancel then withdraws the swap. With none pending the fill
+  starts and the cancel does nothing.
 * **SWAP_CANCEL while a fill runs with a swap pending behind it.** The swap is withdrawn and the fill
   goes on to its end. ``CONN_DATA`` and ``FILL_START`` are refused until the fill ends, as for any
   running fill, and are taken after it.

@@ -923,6 +923,17 @@ RTL assertions cover what the testbench cannot reach:
 * ``tx_engine``: ``slot_done`` within 46 cycles of the strobe, no data read before ``write_done``, and
   no connection word returned over one not yet decoded.
 
+The revision's testbench is the release testbench with a patch. It reads ``ID`` as 0x7511, its
+register model takes ``SWAP_CANCEL``, and two runs are added, each after a short release run in the
+same simulation because the sign-off bench check takes at most twelve runs. The swap cancel run
+shortens the frames with early FPI pulses, finds the boundary's CLK cycle with a lone ``SWAP``, and
+then moves a cancel, a ``SWAP`` with a cancel and a ``CONN_DATA`` write over the CLK cycles around
+it, checking one outcome at each step and the page seen on the streams. It also covers each case of
+the interface document that meets a cancel, after each reset and during BIST. The second run
+compares the RTL with the patched reference model on a random command stream that holds cancels
+(``tests/cases/crosscheck_cancel_*.hex``, written by ``make eco-crosscheck-vectors``). ``make
+eco-mutants`` plants eight faults in the new logic, and each must fail the patched testbench.
+
 The block's main job is a fixed time-division schedule, not a coherence, ordering or replay protocol,
 so no protocol model is made. The schedule's invariants are checked by the reference model and by these
 assertions.

@@ -73,8 +73,8 @@ check-spares-eco1:
 	exit $$status
 
 # The project's own checks on the revision's layout, with the release's power beside it
-ECO_OWN_CHECKS := eco-masks eco-rerouted scan-shift reset-sim measure measure-eco-net-slack check-spares-eco1 bist-gate \
-  pinout-check
+ECO_OWN_CHECKS := eco-masks eco-rerouted eco-model-test eco-mutants scan-shift reset-sim measure measure-eco-net-slack \
+  check-spares-eco1 bist-gate pinout-check
 own-checks-eco1:
 	$(MAKE) -k --no-print-directory $(ECO_OWN_CHECKS) \
 	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v RESET_NETLIST=$(ECO_RESULTS)/6_final.v \
