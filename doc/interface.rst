@@ -244,10 +244,11 @@ page obsolete before the multiframe. ``SWAP_PENDING`` clears at the end of the w
 the next CLK cycle. With no swap pending the bit does nothing. It is never refused and sets no sticky
 bit. Every request of a write is judged on the state held before its CLK cycle, as in release 1.2.
 In the cycle in which a boundary applies the swap, the page change is therefore already decided, and
-a cancel there cannot stop it. After that cycle no swap is pending either way. At any other boundary,
-for example one at which a fill still runs, the cancel withdraws the swap as usual. Software reads ``STATUS`` after a cancel: ``SWAP_PENDING``
-clear with ``ACTIVE_PAGE`` unchanged means that the swap was withdrawn, and a changed ``ACTIVE_PAGE``
-means that it was applied first. In release 1.2 only reset clears a pending swap.
+a cancel there cannot stop it. After that cycle no swap is pending either way. At any other
+boundary, for example one at which a fill still runs, the cancel withdraws the swap as usual.
+Software reads ``STATUS`` after a cancel: ``SWAP_PENDING`` clear with ``ACTIVE_PAGE`` unchanged means
+that the swap was withdrawn, and a changed ``ACTIVE_PAGE`` means that it was applied first. In
+release 1.2 only reset clears a pending swap.
 
 Memory BIST
 ===========
