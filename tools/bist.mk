@@ -16,6 +16,10 @@ BIST_STUCK_ADDRESS ?= 517
 BIST_STUCK_BIT ?= 9
 BIST_STUCK_VALUE ?= 0
 
+# ID register value that the run expects: 29968 (0x7510) for release 1.2, 29969 (0x7511) for the
+# revision
+BIST_ID ?= 29968
+
 BIST_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 BIST_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BIST_SLOW_LIBS = $(BIST_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -51,7 +55,7 @@ bist_delay_fast := min
 BIST_SIMULATE = $(BIST_SIMULATOR) sim --top bist_gate_tb --timescale 1ns/1ps \
   --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) --cache $(BIST_DIR)/cache \
   $(addprefix -v ,$(BIST_MODELS)) -tchk_xgen $(BIST_NETLIST) tests/bist_gate/bist_gate_tb.sv \
-  +period_ns=$(BIST_PERIOD_NS)
+  +period_ns=$(BIST_PERIOD_NS) -G IdValue=$(BIST_ID)
 
 BIST_STUCK_PARAMETERS = -G StuckMacro=$(BIST_STUCK_MACRO) -G StuckAddress=$(BIST_STUCK_ADDRESS) \
   -G StuckBit=$(BIST_STUCK_BIT) -G StuckValue=$(BIST_STUCK_VALUE)
