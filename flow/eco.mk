@@ -84,7 +84,8 @@ own-checks-eco1:
 	  MEASURE_CONFIG=signoff/$(ECO_NAME).toml MEASURE_IR_CONFIG=signoff/$(ECO_NAME).toml \
 	  MEASURE_DESIGN_JSON=eco/design.json \
 	  MEASURE_POWER_BEFORE="build/measure/power build/signoff/brookite/layout/final.v build/signoff/brookite/parasitics" \
-	  BIST_DIR=build/bist/eco1 BIST_NETLIST=$(ECO_RESULTS)/6_final.v BIST_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb
+	  BIST_DIR=build/bist/eco1 BIST_NETLIST=$(ECO_RESULTS)/6_final.v BIST_LAYOUT_DB=$(ECO_RESULTS)/6_final.odb \
+	  BIST_ID=29969
 
 # CONTINUOUS INTEGRATION
 
@@ -102,6 +103,6 @@ measure-eco-net-slack:
 		$(call measure_run,eco_net_slack,$(MEASURE_DIR)/eco_net_slack.$(mode).$(corner).log,\
 		MEASURE_MODE=$(mode) MEASURE_CORNER=$(corner) MEASURE_DB=$(MEASURE_DB) \
 		MEASURE_SPEF=$(MEASURE_PARASITICS)/$(corner).spef MEASURE_SDC=$(MEASURE_CONSTRAINTS)/$(mode).sdc \
-		MEASURE_LIBS="$(call measure_libs,$(corner))" MEASURE_ECO_NETS=$(ECO_NETS) \
+		MEASURE_LIBS="$(call measure_libs,$(corner))" MEASURE_ECO_NETS=$(ECO_NETS) MEASURE_SCAN_MODES=shift \
 		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/eco_net_slack.tcl))) \
 	exit $$status

@@ -13,6 +13,32 @@ proc need_file {path} {
   return $path
 }
 
+# Register, macro and port pins that a net reaches through combinational cells
+proc net_endpoints {net} {
+  set found {}
+  set seen {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    if {[llength [$current getBTerms]]} { lappend found "port [$current getName]" }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match sg13g2_IOPad* [$master getName]]} {
+        lappend found "[$master getName] [[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend waiting [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
 # Worst slack of the paths through one net, or "" when none is timed
 proc worst_slack {net kind} {
   set paths [find_timing_paths -through $net -path_delay $kind -group_path_count 1]
@@ -22,6 +48,11 @@ proc worst_slack {net kind} {
 
 set mode [setting MEASURE_MODE]
 set corner [setting MEASURE_CORNER]
+
+# In scan shift, scan_en selects every scan flop's scan input, and the shift constraints declare
+# the hold paths into the data inputs false, which make measure-shift-false-paths proves. A net
+# whose every endpoint is such a data input therefore has no hold path in that mode.
+set scan_modes [expr {[info exists ::env(MEASURE_SCAN_MODES)] ? $::env(MEASURE_SCAN_MODES) : ""}]
 
 # LOAD
 foreach lib [setting MEASURE_LIBS] { read_liberty [need_file $lib] }
@@ -44,6 +75,7 @@ if {![llength $names]} { fail "no net listed in $::env(MEASURE_ECO_NETS)" }
 
 # SLACK THROUGH EACH NET
 set failed 0
+set untimed 0
 set worst_setup ""
 set worst_hold ""
 foreach name $names {
@@ -55,6 +87,23 @@ foreach name $names {
   }
   set setup [worst_slack $net max]
   set hold [worst_slack $net min]
+  if {($setup eq "" || $hold eq "") && $mode in $scan_modes} {
+    set endpoints [net_endpoints [[ord::get_db_block] findNet [get_full_name $net]]]
+    set data_inputs [llength [lsearch -all -regexp $endpoints {^sg13g2_sdf\S* D$}]]
+    if {[llength $endpoints] && $data_inputs == [llength $endpoints]} {
+      set shown [lmap value [list $setup $hold] {expr {$value eq "" ? "untimed" : [format "%.3f ns" $value]}}]
+      puts [format "eco_net_slack: %s %s %-48s setup %s  hold %s, all %d endpoints scan flop data inputs" \
+        $mode $corner $name {*}$shown $data_inputs]
+      foreach value [list $setup $hold] kind {setup hold} {
+        if {$value eq ""} continue
+        if {$value < 0} { incr failed }
+        set worst worst_$kind
+        if {[set $worst] eq "" || $value < [set $worst]} { set $worst $value }
+      }
+      incr untimed
+      continue
+    }
+  }
   if {$setup eq "" || $hold eq ""} {
     puts "eco_net_slack: $mode $corner $name has no timed path"
     incr failed
@@ -71,5 +120,7 @@ if {$failed} {
   puts "eco_net_slack: $mode $corner FAIL $failed of [llength $names] nets"
   exit 1
 }
-puts [format "eco_net_slack: %s %s PASS %d nets, worst setup %.3f ns, worst hold %.3f ns" \
-  $mode $corner [llength $names] $worst_setup $worst_hold]
+puts [format "eco_net_slack: %s %s PASS %d nets (%d with hold untimed at scan flop data inputs), worst setup %s, worst hold %s" \
+  $mode $corner [llength $names] $untimed \
+  [expr {$worst_setup eq "" ? "untimed" : [format "%.3f ns" $worst_setup]}] \
+  [expr {$worst_hold eq "" ? "untimed" : [format "%.3f ns" $worst_hold]}]]

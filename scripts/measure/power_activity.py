@@ -85,9 +85,13 @@ def bench_settings(design_json):
 
 
 def plusargs_for(settings, test):
+    """A run's plusargs. A run that shares its simulation with others (+test=a,b) is taken alone."""
     for entry in settings["plusargs"]:
-        if f"+test={test}" in entry.split():
-            return f"{entry} +period_ns={settings['period']:g}"
+        words = entry.split()
+        for index, word in enumerate(words):
+            if word.startswith("+test=") and test in word[len("+test="):].split(","):
+                words[index] = f"+test={test}"
+                return f"{' '.join(words)} +period_ns={settings['period']:g}"
     raise CannotRun(f"the bench has no run +test={test}")
 
 

@@ -5,7 +5,8 @@ module bist_gate_tb #(
   parameter int StuckMacro = -1,         // none
   parameter int StuckAddress = 517,
   parameter int StuckBit = 9,
-  parameter bit StuckValue = 1'b0
+  parameter bit StuckValue = 1'b0,
+  parameter int IdValue = 'h7510         // release 1.2; the revision reads 'h7511
 );
 
   localparam logic [6:0] RegId = 7'h00;
@@ -14,7 +15,6 @@ module bist_gate_tb #(
   localparam logic [6:0] RegBistResult = 7'h03;
   localparam logic [6:0] RegBistConfig = 7'h04;
 
-  localparam logic [15:0] IdValue = 16'h7510;
   localparam logic [15:0] ControlBistStart = 16'h0002;
 
   localparam int StatusBistBusy = 3;
