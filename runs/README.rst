@@ -6,7 +6,8 @@ corner for setup and over the slow and fast corners for hold, in ns; overflow is
 router's count of tracks short after its last pass; DRC counts the router's violations after
 detailed routing; area is the standard-cell area of the routed core without fill: 0.568 mm2 in the
 whole sign-off run of b3398f4, 0.562 mm2 in the groups run of 5f50153, 0.600 mm2 in release 1.0,
-0.609 mm2 in release 1.1 and 0.562 mm2 in release 1.2, of which the spare cells take 0.009 mm2.
+0.609 mm2 in release 1.1 and 0.562 mm2 in release 1.2 and 1.3, of which the spare cells take
+0.009 mm2.
 
 ====================  ===========  =========  =======  ======  ==========  =========  =====  ===  ==============
 Run                   RTL          Stage      WNS      TNS     Hold        Cells      Over.  DRC  Record
@@ -103,6 +104,8 @@ fp final              3599e80 [7]  GDS        +0.116   n/r     +0.200 [8]  6,575
 hold i1               3599e80 [6]  GDS        +0.284   0       +0.107      1,597      0      0    layout_quality
 hold i2               3599e80 [6]  GDS        +0.315   0       +0.100      1,769      0      0    layout_quality
 release 1.2           3a867a7      GDS        +0.315   0       +0.100      1,769      0      0    release_1_2
+1.2 rebuilt for 1.3   3a867a7      GDS        +0.315   0       +0.100      1,769      0      0    release_1_3
+release 1.3 (ECO)     3a64ea2[10]  ECO GDS    +0.315   0       +0.100      1,769      n/a    0    eco_swap_cancel
 ====================  ===========  =========  =======  ======  ==========  =========  =====  ===  ==============
 
 [1] before hold repair, at the SRAM input pins. [2] at sign-off, mosi into the SPI shift
@@ -110,8 +113,10 @@ register, fast corner. [3] frozen RTL, with the flow and fill of the working tre
 [4] frozen RTL, with the clock-tree settings of each trial. [5] clock-tree step only. [6] frozen
 RTL, with the hold settings of each trial. [7] frozen RTL, with the floorplan and placement
 settings of each trial and the release 1.1 hold settings. [8] at global route, from the step's
-log. [9] clock-tree and global-route steps. n/r: not recorded for that run. Cells: the hold cells
-of every repair step.
+log. [9] clock-tree and global-route steps. [10] release 1.2's RTL with ``eco/rtl.patch``, made
+as a metal-only change of the rebuilt release 1.2 layout with four spare cells and 14 nets routed
+again (incremental global route, so no overflow figure). n/r: not recorded for that run. Cells:
+the hold cells of every repair step.
 
 From release 1.0 on, the overflow is the global router's last count of tracks short (``GRT-9038``
 in ``5_1_grt.log``). Where an extra iteration clears the last track, the router prints no further
