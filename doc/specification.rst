@@ -897,7 +897,8 @@ copies. The ECO is then a stage on the release 1.2 final database:
    the release 1.2 GDS, which must match exactly.
 
 A cone that needs a kind or a flop that no cluster offers would need a base-layer change, and the
-revision record would list it. The revision has its own sign-off configuration with the same limits
+revision record would list it. None did: release 1.3 is made with two inverters and two AND-OR-inverts
+from the clusters beside the register file, and 14 nets routed again. The revision has its own sign-off configuration with the same limits
 and a frozen table against the release 1.2 database, and the project's own checks run on it too.
 
 Verification
