@@ -111,8 +111,8 @@ The hand-off views are listed in the Brookite-TSI integration notes, section Han
 pinout check found the revision's pads equal to doc/pinout.rst, and the layout picture and the IR
 map in doc/ are the revision's.
 
-CI (``.ci/run``) passed on commit 3a64ea2 in a fresh clone in 582 s, with the revision's lock,
-design and bench checks.
+CI (``.ci/run``) passed in a fresh clone on commit 3a64ea2 in 582 s and on commit e507b22, which
+holds these records, in 549 s, each with the revision's lock, design and bench checks.
 
 What the run did not check
 --------------------------
