@@ -19,11 +19,15 @@ if {![array size expected]} {
 # SPARES THAT A METAL-ONLY CHANGE WIRED IN
 
 array set used {}
+array set tied {}
 if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
   set stream [open $::env(SPARE_USED)]
   foreach line [split [read $stream] "\n"] {
     if {[string match spare_* [lindex $line 0]]} {
       set used([lindex $line 0]) 1
+      set tied([lindex $line 0]) [expr {[llength $line] > 9 && [lindex $line 9] ne "-" ? [split [lindex $line 9] ,] : {}}]
+    } elseif {[lindex $line 0] eq "released"} {
+      unset -nocomplain used([lindex $line 1])
     }
   }
   close $stream
@@ -71,6 +75,10 @@ foreach inst [$block getInsts] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         if {$net eq "NULL"} {
           lappend problems "$name/$pin is on no supply net"
+        }
+      } elseif {$pin in $tied($name)} {
+        if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
+          lappend problems "used spare $name/$pin should be tied low, is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
         }
       } elseif {$net eq "NULL" || [string match spare_*_low_* [$net getName]]} {
         lappend problems "used spare $name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"

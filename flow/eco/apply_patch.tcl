@@ -88,13 +88,15 @@ set reconnects [expr {[dict exists $patch reconnect] ? [dict get $patch reconnec
 if {![llength $patch_cells]} {
   fail "$::env(ECO_PATCH) lists no cell"
 }
-set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_2}
+set rewires [expr {[dict exists $patch rewire] ? [dict get $patch rewire] : {}}]
+set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_2 sg13g2_sdfrbpq_1}
 foreach cell $patch_cells {
   if {[dict get $cell master] ni $spare_masters} {
     fail "[dict get $cell name] is [dict get $cell master], which no cluster offers"
   }
 }
-puts "apply_patch: [llength $patch_cells] cells and [llength $reconnects] reconnections in $::env(ECO_PATCH)"
+puts "apply_patch: [llength $patch_cells] cells, [llength $reconnects] reconnections and [llength $rewires] rewired\
+  pins in $::env(ECO_PATCH)"
 
 # SPARE CELLS
 
@@ -172,19 +174,24 @@ foreach entry $reconnects {
   }
   dict set reconnected [$net getName] $iterm
 }
+set sources {}
 foreach cell $patch_cells {
-  dict for {pin source} [dict get $cell inputs] {
-    if {[regexp {^net:(.+)$} $source -> name]} {
-      set net_name [[find_object Net $name] getName]
-      if {[dict exists $reconnected $net_name]} {
-        dict set old_signal $net_name 1
-      }
-    } elseif {[regexp {^pin:(.+)$} $source -> path]} {
-      set iterm [find_iterm $path]
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $reconnected [$net getName]]} {
-        dict set old_signal [$net getName] 1
-      }
+  lappend sources {*}[dict values [dict get $cell inputs]]
+}
+foreach entry $rewires {
+  lappend sources [dict get $entry source]
+}
+foreach source $sources {
+  if {[regexp {^net:(.+)$} $source -> name]} {
+    set net_name [[find_object Net $name] getName]
+    if {[dict exists $reconnected $net_name]} {
+      dict set old_signal $net_name 1
+    }
+  } elseif {[regexp {^pin:(.+)$} $source -> path]} {
+    set iterm [find_iterm $path]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $reconnected [$net getName]]} {
+      dict set old_signal [$net getName] 1
     }
   }
 }
@@ -354,7 +361,11 @@ foreach cell $patch_cells {
     $tie_net setDoNotTouch 0
     $iterm disconnect
     $tie_net setDoNotTouch 1
-    $iterm connect [source_net $source]
+    set net [source_net $source]
+    set mark [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $mark
   }
   set output [$inst findITerm [dict get $cell output_pin]]
   if {$output eq "NULL" || ![$output isOutputSignal]} {
@@ -362,6 +373,64 @@ foreach cell $patch_cells {
   }
   $output connect [dict get $output_nets $cell_name]
   $inst setDoNotTouch 1
+}
+
+# Rewired loads move to their new signal. Clock and reset nets may carry dont_touch, which is
+# lifted for the edit as for the ties.
+foreach entry $rewires {
+  set iterm [find_iterm [dict get $entry pin]]
+  if {[$iterm isOutputSignal]} {
+    fail "[dict get $entry pin] is an output and cannot be rewired"
+  }
+  set old_net [$iterm getNet]
+  set new_net [source_net [dict get $entry source]]
+  foreach net [list $old_net $new_net] {
+    if {$net ne "NULL"} {
+      dict set touched_marks [$net getName] [$net isDoNotTouch]
+      $net setDoNotTouch 0
+    }
+  }
+  $iterm disconnect
+  $iterm connect $new_net
+}
+if {[info exists touched_marks]} {
+  dict for {net_name mark} $touched_marks {
+    [$block findNet $net_name] setDoNotTouch $mark
+  }
+}
+puts "apply_patch: [llength $rewires] load pins rewired"
+
+# A spare that an earlier revision used and this one no longer needs goes back to its tie net
+# with its output open, as placement left it.
+set released [expr {[dict exists $patch release] ? [dict get $patch release] : {}}]
+foreach spare_name $released {
+  set inst [find_object Inst $spare_name]
+  regexp {^(spare_c\d+)_} $spare_name -> cluster
+  set tie_net NULL
+  set tie_loads 99
+  foreach net [$block getNets] {
+    if {[string match ${cluster}_low_* [$net getName]] && [llength [$net getITerms]] < $tie_loads} {
+      set tie_net $net
+      set tie_loads [llength [$net getITerms]]
+    }
+  }
+  if {$tie_net eq "NULL" || $tie_loads > 8} {
+    fail "no tie net of $cluster has room for $spare_name"
+  }
+  $inst setDoNotTouch 0
+  $tie_net setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tie_net
+    }
+  }
+  $tie_net setDoNotTouch 1
+  $inst setDoNotTouch 1
+  puts "apply_patch: $spare_name released to [$tie_net getName]"
 }
 
 # Every net whose pins changed loses its wires, and no other.
@@ -476,17 +545,28 @@ report_checks -through [get_pins [lmap choice $choices {
 # the change that carry a signal are listed once more for the slack measurement.
 file mkdir [file dirname $::env(ECO_SPARES_REPORT)]
 set stream [open $::env(ECO_SPARES_REPORT) w]
-puts $stream [format "%-24s %-16s %-10s %9s %9s %9s %9s %-10s %9s" \
-  spare master cluster cluster_x cluster_y spare_x spare_y patch_cell distance]
+puts $stream [format "%-24s %-16s %-10s %9s %9s %9s %9s %-16s %9s %s" \
+  spare master cluster cluster_x cluster_y spare_x spare_y patch_cell distance tied]
 foreach choice $choices {
   lassign $choice cell_name spare_name cluster centroid_x centroid_y distance
   set inst [$block findInst $spare_name]
   lassign [dict get $clusters $cluster] cluster_x cluster_y
   lassign [$inst getLocation] spare_x spare_y
-  puts $stream [format "%-24s %-16s %-10s %9.2f %9.2f %9.2f %9.2f %-10s %9.2f" $spare_name \
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_c*_low_* [$net getName]]} {
+      lappend tied [[$iterm getMTerm] getName]
+    }
+  }
+  puts $stream [format "%-24s %-16s %-10s %9.2f %9.2f %9.2f %9.2f %-16s %9.2f %s" $spare_name \
     [[$inst getMaster] getName] $cluster [expr {double($cluster_x) / $dbu}] \
     [expr {double($cluster_y) / $dbu}] [expr {double($spare_x) / $dbu}] \
-    [expr {double($spare_y) / $dbu}] $cell_name [expr {double($distance) / $dbu}]]
+    [expr {double($spare_y) / $dbu}] $cell_name [expr {double($distance) / $dbu}] \
+    [expr {[llength $tied] ? [join $tied ,] : "-"}]]
+}
+foreach spare_name $released {
+  puts $stream "released $spare_name"
 }
 puts $stream ""
 puts $stream "touched nets ([llength $touched])"
