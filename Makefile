@@ -25,6 +25,7 @@ MODES := func shift bist
 include flow/handoff.mk
 include scripts/pinout.mk
 include flow/eco.mk
+include flow/eco2.mk
 include tests/eco.mk
 
 # INPUTS BY STAGE
@@ -250,21 +251,28 @@ signoff-bench:
 
 test: model-test pointer-test signoff-bench
 
-ci: test eco-model-test eco-test place equivalence-check early
+ci: test eco2-model-test eco2-test place equivalence-check early
 
 # SIGN-OFF
 
 # The sign-off command first, then the project's own checks of what it does not measure, for the
-# release 1.2 layout and then for the metal-only revision on it. The own checks run on past a failing
-# one, so that a listed miss hides none of the others. Release 1.2's figures stay the record of the
-# frozen layout, so its run is held to them and SIGNOFF_FLAGS (such as --record) go to the revision.
-.PHONY: signoff own-checks
+# release 1.2 layout, its metal-only revision (release 1.3) and the revision of that (release 1.4).
+# The own checks run on past a failing one, so that a listed miss hides none of the others. The
+# earlier releases' figures stay the record of their layouts, so their runs are held to them and
+# SIGNOFF_FLAGS (such as --record) go to the newest revision.
+.PHONY: signoff signoff-releases own-checks
 SIGNOFF_FLAGS ?=
 signoff: $(STAMPS)/finish.done
 	status=0; \
+	$(MAKE) --no-print-directory signoff-releases || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	exit $$status
+
+signoff-releases: $(STAMPS)/finish.done
+	status=0; \
 	signoff run signoff/brookite.toml -j 4 || status=1; \
 	$(MAKE) -k --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 SIGNOFF_FLAGS= || status=1; \
 	exit $$status
 
 own-checks: scan-shift reset-sim measure check-spares
