@@ -51,12 +51,17 @@ def chain_length(path):
 
 
 def read_used(path):
-    """Spare cells that a metal-only change wired into the logic: the first word of each line."""
-    used = set()
+    """Spare cells that a metal-only change wired into the logic, with the inputs it left on their tie.
+
+    A line starts with the spare's name, and its tenth word, where there is one, lists the tied inputs.
+    A later "released NAME" line gives a spare back to its ties."""
+    used = {}
     for line in open(path):
         words = line.split()
         if words and words[0].startswith(SPARE_PREFIX):
-            used.add(words[0])
+            used[words[0]] = set(words[9].split(",")) if len(words) > 9 and words[9] != "-" else set()
+        elif len(words) == 2 and words[0] == "released":
+            used.pop(words[1], None)
     if not used:
         fail(f"{path} names no spare cell")
     return used
@@ -64,7 +69,7 @@ def read_used(path):
 
 def check_used(instances, used, ties):
     faults = []
-    for name in sorted(used):
+    for name, tied in sorted(used.items()):
         if name not in instances:
             faults.append(f"used spare {name} is missing")
             continue
@@ -72,11 +77,17 @@ def check_used(instances, used, ties):
         if not any(net for pin, net in pins.items() if pin in OUTPUT_PINS):
             faults.append(f"used spare {name} drives no net")
         for pin, net in pins.items():
-            if pin not in OUTPUT_PINS and (not net or net in ties):
+            if pin in OUTPUT_PINS:
+                continue
+            if pin in tied:
+                if net not in ties:
+                    faults.append(f"used spare {name}/{pin} should be tied low, is on {net or 'no net'}")
+            elif not net or net in ties:
                 faults.append(f"used spare {name}/{pin} is on {net or 'no net'}")
     if faults:
         fail(f"{len(faults)} faults, first {faults[0]}")
-    print(f"spare cells: {len(used)} used by the metal-only change, every input and output wired")
+    print(f"spare cells: {len(used)} used by the metal-only change, every output and input wired, "
+          f"{sum(len(tied) for tied in used.values())} inputs left on their ties as listed")
 
 
 def check_spares(instances, spares):
