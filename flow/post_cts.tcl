@@ -20,7 +20,7 @@ source [file join $::env(PROJECT_DIR) flow scan_order.tcl]
 # SRAM CLOCK ARRIVAL
 
 # The SRAM inputs need about 0.4 ns of hold at the fast corner against 0.2 ns of clock to
-# output, so each SRAM is clocked up to 0.45 ns ahead of its leaf, which its read path also gains.
+# output, so each SRAM is clocked up to 0.55 ns ahead of its leaf, which its read path also gains.
 source [file join $::env(PROJECT_DIR) flow sram_clock.tcl]
 estimate_parasitics -placement
 
