@@ -171,3 +171,23 @@ itself, TopMetal1, TopMetal2 and their vias are unchanged. The hand-off views of
 are those of release 1.3, and the timing models, SPEF and netlists replace the release 1.2 views.
 The spares used are no longer spare, so 588 spare cells (440 gates and flops) remain for a later
 change.
+
+Revision 1.4
+============
+
+Release 1.4 is a second metal-only revision, made on the release 1.3 layout, with the same pads,
+pinout, package, board load, clocks, supplies, registers and SPI commands. ``ID`` reads 0x7512. A line
+card sees it differ from release 1.3 in these points:
+
+* An FPI off the 2,048-period cadence puts every output stream in high impedance from that FPI's edge
+  through edge 22 of the new frame, so the chip never drives a slot left over from the shortened frame.
+  Output slot 0 is the first that drives again.
+* A frame that starts without an FPI carries no MFI, so a pending swap waits for the next FPI that
+  comes with MFI.
+* A reset during a connection write or a block fill leaves every connection entry either as it was or
+  as written. The Brookite-TSI specification, section Resets, gives the exception of a reset that falls
+  close to a CLK edge.
+
+The change uses 75 spare gates and 4 spare flops and gives back two of the four that release 1.3
+used, so 511 spare cells (363 gates and flops) remain for a later change. The four flops are in no
+scan chain, so test patterns must be regenerated with them as unscanned flops.

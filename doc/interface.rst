@@ -97,7 +97,7 @@ to read-only registers are ignored and set no status bit. Bits not listed read 0
 =========  ================  ======  =======  =====================================================
 Address    Name              Access  Reset    Content
 =========  ================  ======  =======  =====================================================
-0x00       ``ID``            RO      0x7511   device identity (0x7510 in release 1.2)
+0x00       ``ID``            RO      0x7512   device identity (0x7511 in release 1.3, 0x7510 in 1.2)
 0x01       ``CONTROL``       WO      0x0000   request bits, reads 0
 0x02       ``STATUS``        RO      0x0000   state and sticky error bits
 0x03       ``BIST_RESULT``   RO      0x0000   pass bit per macro
@@ -180,7 +180,8 @@ Bit ``n`` of ``RX_ENABLE_L`` is input stream ``n``, bit ``n`` of ``RX_ENABLE_H``
 ``16 + n``, and the same for ``TX_ENABLE_L`` and ``TX_ENABLE_H``. These are the requested enables, and
 reads return them. They are applied at the next engine frame boundary (edge 7 of an input frame plus
 the strobe synchronization) and take effect at the pins from edge 23 of that frame, as the
-specification describes in its section Stream enables.
+specification describes in its section Stream enables. Where an FPI brings a boundary within two slot
+edges of the one that applied the last change, a new request waits for the boundary after it.
 
 BIT_DELAY_n (0x10 to 0x17)
 --------------------------
@@ -230,6 +231,9 @@ all of these hold:
 * MFI was sampled high with FPI at edge 0 of the current input frame
 * no block fill is running
 * no accepted ``CONN_DATA`` write is still unfinished.
+
+A frame that the free-running edge count starts, with no FPI, carries no MFI, so a pending swap waits
+for the next FPI with MFI. In release 1.3 such a frame repeated the MFI of the most recent FPI.
 
 At that boundary ``ACTIVE_PAGE`` changes and ``SWAP_PENDING`` clears. Output frame ``F``, whose boundary
 it is, is the first that uses the new page, so the output frame starting 3 slots after that MFI is the
@@ -387,6 +391,11 @@ Pins
 
 * **ode and a slot boundary.** ``ode`` acts on the pad enables directly, whatever the slot, and does
   not change what the serializers do. Raising it again resumes the stream at the bit then being sent.
+* **rst_n during a memory access.** The registers on the SRAM control pins change only at CLK edges,
+  so an access that they hold when ``rst_n`` falls completes whole, and a reset in a ``CONN_DATA``
+  write or a fill leaves every connection word either as it was or as written. The exception of a
+  reset close to a CLK edge is given in the specification, section Resets. In release 1.3 the reset
+  cleared these registers at once.
 * **rst_n during an SPI transfer.** A command that completes while the CLK domain is in reset is
   dropped. That domain leaves reset on the second CLK rising edge with ``rst_n`` high, so a command
   that completes while CLK is stopped after a reset is dropped as well. The master must raise
@@ -397,6 +406,12 @@ Pins
   domain alone is still in reset, no boundary comes, so a swap requested in that time stays pending
   and a cancel withdraws it as usual. A reset of the SCLK domain alone drops no command that has
   completed, so it does not meet a cancel.
-* **FPI off the 2,048-edge cadence.** The edge count restarts at 0 on that FPI. Bytes in the output
-  frames that overlap the shortened frame are unspecified. Output enables still follow the entries and
-  the applied enables.
+* **FPI off the 2,048-edge cadence.** The edge count restarts at 0 on that FPI, and the FPI's own edge
+  is neither a slot edge nor a frame start, whatever the free count was. Every stream pad is off from
+  that edge through edge 22 of the new count, and from edge 23 (output slot 0) the entries' OE and the
+  applied enables act again. Bytes in the output frames that overlap the shortened frame are
+  unspecified. An FPI on the cadence changes nothing. In release 1.3 the output enables followed the
+  entries through the shortened frame.
+* **FPI just after an enable change.** Enables latched at a boundary reach the C16I side at the FIFO
+  entry of output slot 0 that the engine wrote for them, also when an FPI comes between edge 7 and
+  edge 23 (see the specification, section Stream enables).

@@ -76,7 +76,18 @@ Edges at the pins
   edge that samples bit 0 of output slot 0.
 
 The output frame therefore starts exactly 3 slots (24 periods) after the input frame. Without FPI the
-edge count runs free with a period of 2,048, and every FPI sets it to 0.
+edge count runs free with a period of 2,048. The edge that samples FPI high is edge 0, and it is never
+a slot edge or a frame start, whatever the free count was. It captures no slot, takes no entry off
+the FIFOs and launches no FPO, and the next slot edge is edge 7 (release 1.3: the FPI's edge still
+acted as a slot edge or a frame start where the free count made it one). The receive bit phase still
+follows the free count at that one edge, which touches only bytes of the shortened frame.
+
+An FPI off the cadence (free count not 0 at its edge) shortens the frame that it ends. Every serializer
+then loads at that FPI's edge and at the slot edges 7 and 15 with its output enable clear, so every
+stream pad is off from edge 0 through edge 22 of the new count. From edge 23 (output slot 0) the
+entries' OE and the applied enables act again. Bytes in the output frames that overlap the shortened
+frame are unspecified. An FPI on the cadence changes nothing. In release 1.3 the pads followed the
+entries' OE through a shortened frame.
 
 Slot edges and the strobe
 -------------------------
@@ -90,9 +101,13 @@ things at once:
   edge ``8j + 23 = 8(j + 2) + 7``
 
 At the same edge the frame timer toggles ``slot_toggle`` and holds the slot number, the parity of the
-slot's input frame and the multiframe flag beside it. The receive writer synchronizes the toggle (two
-flops and an edge detector) and raises the strobe 2 to 3 CLK cycles after the edge. Because of this
-quantization, strobes are 47 to 50 CLK cycles apart.
+slot's input frame and the multiframe flag beside it. The multiframe flag is MFI at the FPI of the
+current frame. It is held only at the frame's first slot edge (edge 7, the boundary strobe) and is
+clear at every other slot edge, so a frame that the free-running count starts carries no MFI (release
+1.3: the flag of the most recent FPI was held at every slot edge).
+
+The receive writer synchronizes the toggle (two flops and an edge detector) and raises the strobe 2 to
+3 CLK cycles after the edge. Because of this quantization, strobes are 47 to 50 CLK cycles apart.
 
 Work on one strobe
 ------------------
@@ -169,9 +184,9 @@ The engine's frame starts when it prepares output slot 0 of output frame ``F``, 
 slot 255 of frame ``F - 1`` (edge 7 of input frame ``F``). That strobe pulses ``frame_boundary``, and at
 the end of its CLK cycle the register file:
 
-* applies a pending connection page swap, if MFI was high at edge 0 of input frame ``F`` and no fill or
-  accepted connection write is unfinished (otherwise the swap stays pending until it is applied or, from
-  release 1.3 on, withdrawn by ``CONTROL.SWAP_CANCEL``)
+* applies a pending connection page swap, if the strobe carries the multiframe flag (MFI with the
+  FPI of input frame ``F``) and no fill or accepted connection write is unfinished (otherwise the swap
+  stays pending until it is applied or, from release 1.3 on, withdrawn by ``CONTROL.SWAP_CANCEL``)
 * latches the requested stream enables into the applied enables, except while BIST runs.
 
 The output frame parity comes with the strobe (``strobe_frame`` plus one at slot 255), and the data
@@ -185,16 +200,28 @@ The enables are latched once, at the engine frame boundary, and that one copy is
 
 * On ``clk`` the writer and the engine use the applied enables from the cycle after the boundary
   strobe, so the engine writes FIFO entries for exactly the streams enabled in output frame ``F``.
-* The change toggles ``enable_toggle``. The frame timer synchronizes it and copies the held vectors into
-  ``rx_active`` and ``tx_active`` at the next frame start edge (edge 23), the edge that loads output
-  slot 0 of frame ``F``.
+* The change toggles ``enable_toggle``. The frame timer synchronizes it and sets ``armed`` at the
+  first slot edge after it arrives. At the next slot edge, the second after the boundary slot edge, it
+  copies the held vectors into ``rx_active`` and ``tx_active``.
+
+That applying edge loads the FIFO entry of output slot 0 that the engine wrote first with the new
+enables, so both sides change at the same entry. Without an FPI between, it is edge 23 of frame ``F``.
+An FPI between edge 7 and edge 23 makes it an earlier slot edge of the new count (edge 7 or 15), while
+the pads are still off after that FPI. Release 1.3 copied the vectors at the next frame start edge
+(edge 23 of whichever count ran).
+
+The frame timer's copy of the toggle (``toggle_seen``) comes back into ``clk`` through two flops. The
+register file latches no change at a boundary while ``enable_toggle`` and that copy differ, so a
+request waits for the next boundary. This holds only when an FPI brings a boundary within two slot
+edges of the last one, and it keeps two toggles from ever meeting in the crossing, which would leave
+the C16I side with neither change. Release 1.3 had no such hold.
 
 A stream therefore never serializes a FIFO entry that the engine did not write for it in the current
 frame. A newly enabled output stream starts with output slot 0 of frame ``F``. A disabled one has its
-OE cleared on edge 23 (``tx_enable_now`` gives the new value on the applying edge itself) and its gate
-closes one C16I period later, so no pad is left driving.
+OE cleared on the applying edge (``tx_enable_now`` gives the new value on that edge itself) and its
+gate closes one C16I period later, so no pad is left driving.
 
-An input stream applies at the same edge 23. Its bytes are defined from the next input frame on. A
+An input stream applies at the same edge. Its bytes are defined from the next input frame on. A
 byte of input frame ``n`` is defined when its stream was applied at the boundaries of frames ``n - 1``
 and ``n``, and for slot 255 also at the boundary of frame ``n + 1``, whose strobe writes that slot. A
 channel sourced from a byte that is not defined carries an unspecified byte with its entry's OE.
@@ -231,8 +258,9 @@ The pointers are Johnson (twisted ring) counters of ``FIFO_DEPTH`` bits. They st
 ``2 * FIFO_DEPTH`` states with exactly one bit changing per step, at every legal depth. Each is
 synchronized into the other domain by two flops. The FIFO is empty when the pointers are equal and full when the
 write pointer is the complement of the read pointer. The read pointer advances at every slot edge at
-which any output stream is enabled, and both pointers restart together at the frame start that applies
-the first enable.
+which any output stream is applied, and the write pointer at every ``slot_done``. The pointers are
+cleared only by reset. Each stands while no output stream is applied on its side, and since both sides
+start and stop at the same FIFO entry (see Stream enables), they stay in step.
 
 Units
 =====
@@ -241,7 +269,8 @@ Units
 Unit                     Domain    Function
 =======================  ========  ==============================================================
 ``frame_timer``          c16i      edge count from FPI and MFI, slot edge, slot toggle and held
-                                   slot fields, FPO, C16I-side enables, stream and group gate
+                                   slot fields, FPO, C16I-side enables, serializer loads and
+                                   output blanking after a shortened frame, stream and group gate
                                    enables, root gate enable, ``c16i_busy``
 ``rx_stream`` (32)       c16i      bit delay, shift register, byte register
 ``rx_slot``              c16i      256-bit slot register, captured at edge ``8s + 15``, one
@@ -364,9 +393,9 @@ the core centre (``c16i_root``: slot register and FIFO read pointer), then on tr
 to one gate per group of four streams (8 receive and 8 transmit groups), and below each group gate to
 one gate per stream. A quarter load spread one stream per group therefore clocks only its own streams.
 
-* Stream gate enable: ``active`` or ``active`` delayed one C16I period or (pending enable and frame
-  start coming). The gate opens before a new stream's first edge and closes one period after a
-  disable.
+* Stream gate enable: ``active`` or ``active`` delayed one C16I period or (pending enable and its
+  applying slot edge coming). The gate opens before a new stream's first edge and closes one period
+  after a disable.
 * Group gate enable: OR of its four stream gate enables.
 * Root gate enable: OR of all 16 group gate enables. It is also ``c16i_busy``, synchronized into
   ``clk`` for the BIST start check and ``STREAMS_ACTIVE``.
@@ -493,9 +522,23 @@ Resets
 
 ``rst_n`` is asserted asynchronously in every domain and released through one ``reset_sync`` per domain
 (``rst_n_clk``, ``rst_n_c16i``, ``rst_n_sclk``), each releasing on the second edge of its own clock. In
-``test_mode`` the synchronizer outputs are held inactive. Every control flop has an asynchronous reset,
-so no control output is unknown after reset. Data storage (FIFO entries, macro pin data registers, slot
-register) has none and is qualified by control flops.
+``test_mode`` the synchronizer outputs are held inactive. Every control flop except the SRAM control pin
+registers has an asynchronous reset, so no control output is unknown after reset. Data storage (FIFO
+entries, macro pin data registers, slot register) has none and is qualified by control flops.
+
+In each SRAM wrapper the registers that drive the macro's control pins (MEN, WEN, REN and BIST_EN, and
+port B's MEN and BIST_EN on a data bank) and the enables of the wrapper's port clock gates have no
+asynchronous reset. The port gates are open while ``rst_n_clk`` is low and every request is 0 in reset,
+so these registers clear on the CLK edges of the reset. They change only at clock edges, so an access
+that they hold when ``rst_n`` falls completes whole. In release 1.3 the reset cleared them at once,
+between clock edges. The read-lane registers of the single-port wrapper keep their asynchronous reset.
+The reset term opens a port gate as the reset asserts, between clock edges, but only on a port that
+is idle, since a busy port's gate is already open. A clipped clock pulse can then reach the macro
+with MEN low, which starts no access.
+
+The request logic in front of these registers is still reset asynchronously. A reset that falls within
+the skew of the reset network around a CLK edge can therefore change a request while a pin register
+samples it, and that register can be left settling from the changing request.
 
 Minimum length
 --------------
@@ -505,9 +548,10 @@ flop at once without a clock, so the length is set by what must be clocked while
 side of every toggle crossing loads its copy of the toggle, three flops deep, and every clock gate latch
 must see a low phase of its clock to close. The slowest such clock is C16I. Three C16I periods plus one
 for the unknown phase of the assertion are 244 ns, so 300 ns leaves about one C16I period of margin.
-On ``clk`` the same chain takes 40 ns. SCLK is not required to run, because in the ``sclk`` domain the
-reset clears only the command toggle, which changes only at the 32nd edge of a command, long after that
-domain's synchronizer has released on the first two edges of the next transfer.
+On ``clk`` the same chain takes 40 ns, and the SRAM control pin registers, which clear on CLK edges in
+reset, get 30 edges. SCLK is not required to run, because in the ``sclk`` domain the reset clears only
+the command toggle, which changes only at the 32nd edge of a command, long after that domain's
+synchronizer has released on the first two edges of the next transfer.
 
 One domain in reset
 -------------------
@@ -559,7 +603,10 @@ FIFO entries                clk to c16i  entry written before the write pointer 
 FIFO write pointer          clk to c16i  Johnson code, one bit per step, two flops
 FIFO read pointer           c16i to clk  Johnson code, one bit per step, two flops
 applied enables             clk to c16i  held vectors qualified by ``enable_toggle``, which changes
-                                         at most once per frame; applied at edge 23
+                                         only once the last change is applied; applied at the
+                                         second slot edge after the boundary
+applied toggle              c16i to clk  ``toggle_seen``, level, two flops; holds the register
+                                         file's next change
 ``c16i_busy``               c16i to clk  level, two flops; read only by the BIST start check and
                                          status
 SPI command                 sclk to clk  held command qualified by a toggle, two flops and an edge
@@ -607,6 +654,10 @@ is ordered again within itself, leaf by leaf and branch by branch in the order i
 first reaches them, with a synchronizer's second stage kept behind its first and no chain ending on a
 first stage. A shift simulation flushes every chain. No mode times a transition of ``scan_en``, so
 the test program changes it only with the tester clocks stopped.
+
+The four flops that release 1.4 adds from the spares (``armed``, ``cut`` and the two stages of the
+applied toggle's synchronizer) are in no chain. Their scan inputs stay tied, so patterns must treat
+them as unscanned flops that keep their functional next state in capture.
 
 Floorplan
 =========
@@ -733,7 +784,9 @@ other cell in place.
 The 52% utilization that sizes the core counts the design's own cells, and the spares come on top.
 In release 1.2, 37 clusters hold 592 spare cells, 20 clusters on the grid and 17 at units. The 444
 spare gates and flops are 1.8% of the 24,886 placed standard cells without fill, 2.4% with their
-148 tie cells, and they add 0.17% to the 50.8% utilization of the design's cells.
+148 tie cells, and they add 0.17% to the 50.8% utilization of the design's cells. Release 1.3 uses 4
+spare gates. Release 1.4 gives two of them back and uses 75 gates and 4 flops, so 363 spare gates
+and flops remain.
 
 Power grid
 ----------
@@ -861,18 +914,30 @@ a pending connection page swap without a reset, and its ``ID`` reads 0x7511 (rel
 interface document gives the bit and the outcome wherever it meets another request. The base layers of
 release 1.2 stay as they are, so the new logic is made from the spare cells.
 
+Release 1.4 is a second metal-only revision, made on the release 1.3 layout, and its ``ID`` reads
+0x7512 (release 1.3: 0x7511). It changes the frame pulse and multiframe handling, the point at which
+the C16I side applies enables, the output enables after a shortened frame and the reset of the SRAM
+control pin registers. Each is given in its own section above, with the release 1.3 behaviour beside
+it.
+
 Logic
 -----
 
-The change is confined to ``registers``. A ``CONTROL`` write with bit 3 set clears ``swap_pending``
-at the end of its CLK cycle: its next state is the release 1.2 next state and not the cancel. The
-boundary's page change uses the state held before the cycle, so a cancel in the cycle in which the
-swap is applied does not stop it, and a ``SWAP`` in the same write as the cancel leaves none pending.
-No refusal or sticky bit depends on the cancel. ``swap_pending`` is clocked by the register file's
-clock gate (``u_file_gate``), whose enable holds in every cycle with a register write, so a write
-with only bit 3 set clocks the flop and the gate needs no change. ``ID`` bit 0 becomes 1. No flop
-is added, and only two registers get a new next state: ``swap_pending`` and bit 0 of the bridge's
-read data register. No clock gate enable changes.
+The release 1.3 change is confined to ``registers``. A ``CONTROL`` write with bit 3 set clears
+``swap_pending`` at the end of its CLK cycle: its next state is the release 1.2 next state and not the
+cancel. The boundary's page change uses the state held before the cycle, so a cancel in the cycle in
+which the swap is applied does not stop it, and a ``SWAP`` in the same write as the cancel leaves none
+pending. No refusal or sticky bit depends on the cancel. ``swap_pending`` is clocked by the register
+file's clock gate (``u_file_gate``), whose enable holds in every cycle with a register write, so a write
+with only bit 3 set clocks the flop and the gate needs no change. ``ID`` bit 0 becomes 1. No flop is
+added, and only two registers get a new next state: ``swap_pending`` and bit 0 of the bridge's read data
+register. No clock gate enable changes.
+
+Release 1.4 changes ``frame_timer``, the serializer loads in ``brookite_core``, both SRAM wrappers and
+``ID`` (bit 1 becomes 1 and bit 0 becomes 0). The frame timer gains two flops, ``armed`` and ``cut``,
+and drives the serializers with ``tx_load_now`` and ``tx_blank_now``. In each SRAM wrapper the control
+pin registers lose their asynchronous reset, and the port gate enables are forced on while ``rst_n`` is
+low.
 
 Method
 ------
@@ -898,8 +963,27 @@ copies. The ECO is then a stage on the release 1.2 final database:
 
 A cone that needs a kind or a flop that no cluster offers would need a base-layer change, and the
 revision record would list it. None did: release 1.3 is made with two inverters and two AND-OR-inverts
-from the clusters beside the register file, and 14 nets routed again. The revision has its own sign-off configuration with the same limits
-and a frozen table against the release 1.2 database, and the project's own checks run on it too.
+from the clusters beside the register file, and 14 nets routed again. The revision has its own
+sign-off configuration with the same limits and a frozen table against the release 1.2 database, and
+the project's own checks run on it too.
+
+Release 1.4 is made on the release 1.3 layout. Its patch plan is written against the release 1.3
+netlist and, before it is applied, is proved point by point equal to the revised
+synthesis at every changed compare point and equal to the release 1.3 layout at every other point it
+reaches. The new logic takes 75 spare gates (23 NAND2, 8 NOR2, 29 inverters, 6 multiplexers, one
+AND-OR-invert and 8 buffers) and 4 spare flops, rewired on the lower metals of the release 1.3 layout.
+Four of the multiplexers, with both data inputs joined, are delay cells that keep hold between the
+applied toggle's synchronizer, on the early free root, and the register file's delayed gated tree.
+No cell is added, moved or resized.
+
+* The flops ``armed`` and ``cut`` take their clock and reset from existing C16I leaf and reset nets,
+  and the two synchronizer stages of the applied toggle from the free CLK root net of the bridge's
+  synchronizers. The two trees gain two sinks each, which the sign-off configuration of release 1.4
+  lists as its only frozen exceptions.
+* Spare inverters with their inputs left on the tie-low nets hold the reset pins of the SRAM control
+  pin registers inactive.
+* ``ID`` bit 0 takes its release 1.2 next state again, so the inverter and AND-OR-invert that release
+  1.3 used for it go back to their tie nets.
 
 Verification
 ============
@@ -924,16 +1008,32 @@ RTL assertions cover what the testbench cannot reach:
 * ``tx_engine``: ``slot_done`` within 46 cycles of the strobe, no data read before ``write_done``, and
   no connection word returned over one not yet decoded.
 
-The revision's testbench is the release testbench with a patch. It reads ``ID`` as 0x7511, its
-register model takes ``SWAP_CANCEL``, and two runs are added, each after a short release run in the
-same simulation because the sign-off bench check takes at most twelve runs. The swap cancel run
-shortens the frames with early FPI pulses, finds the boundary's CLK cycle with a lone ``SWAP``, and
-then moves a cancel, a ``SWAP`` with a cancel and a ``CONN_DATA`` write over the CLK cycles around
-it, checking one outcome at each step and the page seen on the streams. It also covers each case of
-the interface document that meets a cancel, after each reset and during BIST. The second run
-compares the RTL with the patched reference model on a random command stream that holds cancels
+Each revision's testbench is the release testbench with a patch. The release 1.3 patch reads ``ID`` as
+0x7511, its register model takes ``SWAP_CANCEL``, and two runs are added, each after a short release run
+in the same simulation because the sign-off bench check takes at most twelve runs. The swap cancel run
+shortens the frames with early FPI pulses, finds the boundary's CLK cycle with a lone ``SWAP``, and then
+moves a cancel, a ``SWAP`` with a cancel and a ``CONN_DATA`` write over the CLK cycles around it,
+checking one outcome at each step and the page seen on the streams. It also covers each case of the
+interface document that meets a cancel, after each reset and during BIST. The second run compares the
+RTL with the patched reference model on a random command stream that holds cancels
 (``tests/cases/crosscheck_cancel_*.hex``, written by ``make eco-crosscheck-vectors``). ``make
 eco-mutants`` plants eight faults in the new logic, and each must fail the patched testbench.
+
+The release 1.4 patch reads ``ID`` as 0x7512 and adds five runs, each from a reset of its own after a
+release run in the same simulation:
+
+* an FPI on a slot edge of the free count and one at count 23, each of which must be edge 0 and
+  nothing more, with no FPO at the FPI's edge
+* enables latched at a boundary that reach the C16I side across an FPI at edges 9 to 21 of that
+  frame, with every channel carrying its slot number
+* pads off from an FPI off the cadence through its edge 22, with OE clear on a few slots around the
+  frame wrap, and an FPI on the cadence that changes nothing
+* frames started by the free count, in which a pending swap waits for the next FPI with MFI
+* resets that fall in a fill and in each CLK cycle after a ``CONN_DATA`` write, after which every
+  connection word must be whole, either as it was or as written
+
+A monitor fails any change of an SRAM control pin outside the time step of a rising edge of that
+macro's clock. The patched reference model follows the same changes.
 
 The block's main job is a fixed time-division schedule, not a coherence, ordering or replay protocol,
 so no protocol model is made. The schedule's invariants are checked by the reference model and by these

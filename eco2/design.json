@@ -66,17 +66,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=quarter_spread",
-      "+test=quarter_grouped",
-      "+test=idle,swap_cancel",
+      "+test=quarter_spread,fpi_quiet",
+      "+test=quarter_grouped,mfi_free_run",
+      "+test=idle,swap_cancel,reset_writes",
       "+test=delay_edges",
       "+test=swap_pending",
       "+test=resets",
       "+test=bist",
-      "+test=spi_timing",
+      "+test=spi_timing,fpi_slot_edge",
       "+test=enables",
       "+test=crosscheck,crosscheck_cancel",
-      "+test=test_passthrough"
+      "+test=test_passthrough,fpi_enables"
     ]
   },
   "spec": "doc/specification.rst",

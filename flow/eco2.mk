@@ -152,8 +152,8 @@ check-spares-eco2:
 	exit $$status
 
 # The project's own checks on the revision's layout, with release 1.3's power beside it
-ECO2_OWN_CHECKS := eco2-masks eco2-rerouted eco2-model-test eco2-mutants scan-shift reset-sim measure \
-  measure-eco2-net-slack check-spares-eco2 bist-gate pinout-check
+ECO2_OWN_CHECKS := eco2-masks eco2-rerouted eco2-model-test eco2-mutants sram-pins-check scan-shift reset-sim \
+  measure measure-eco2-net-slack check-spares-eco2 bist-gate pinout-check
 own-checks-eco2:
 	$(MAKE) -k --no-print-directory $(ECO2_OWN_CHECKS) \
 	  SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v RESET_NETLIST=$(ECO2_RESULTS)/6_final.v \
@@ -182,3 +182,13 @@ eco2-test: $(STAMPS)/eco2_sources.done
 eco2-mutants: $(STAMPS)/eco2_sources.done
 	python3 tests/eco2_mutants.py --patch eco2/rtl.patch --sources $(ECO2_SOURCES) --work $(ECO2_DIR)/mutants \
 	  --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))"
+
+# The sign-off bench may not reach inside the design, so the SRAM control pins are watched by a bench
+# of the project's own: every pin change must fall in a time step with a rising edge of its macro's
+# clock, also when rst_n falls in a write, and every connection word must stay whole.
+SRAM_PINS_RTL ?= $(sort $(wildcard $(ECO2_SOURCES)/rtl/*.sv))
+sram-pins-check: $(STAMPS)/eco2_sources.done
+	mkdir -p $(CHECKS_DIR)
+	status=0; $(SIMULATE) --top sram_pins_tb tests/sram_pins/sram_pins_tb.sv $(SRAM_PINS_RTL) \
+	  > $(CHECKS_DIR)/sram_pins.log 2>&1 || status=$$?; \
+	$(call simulation_result,$(CHECKS_DIR)/sram_pins.log,sram pins)

@@ -17,10 +17,10 @@ gds = "build/flow/brookite_eco2.gds"
 start = "build/flow/brookite_eco1_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-# The two flops of the change are spares whose clock pins join an existing C16I leaf net, so the tree
-# gains two sinks. Its cells, places and every other sink stay.
-except = ["spare_c26_flop_0", "spare_c26_flop_1"]
-reason = "the new armed and cut flops of the frame timer are spare flops clocked from the leaf net of count[0], which adds two sinks to the C16I tree and no cell"
+# The four flops of the change are spares whose clock pins join existing nets of the C16I tree and of
+# the free CLK root, so each tree gains two sinks. Their cells, places and every other sink stay.
+except = ["spare_c26_flop_0", "spare_c26_flop_1", "spare_c28_flop_0", "spare_c28_flop_1"]
+reason = "the frame timer's new armed and cut flops are spare flops clocked from the C16I leaf net of count[0], and the two stages of the register file's new applied-toggle synchronizer are spare flops on the free CLK root net of the bridge's synchronizers; no cell is added"
 
 [[goal]]
 figure = "cells_added"
@@ -120,6 +120,11 @@ reason = "a bit delay changes only while its stream is disabled, and the specifi
 scheme = "other"
 from = ["u_core.g_tx_fifo*"]
 reason = "FIFO words are written one slot before the c16i side reads them at its own pointer, by the frame schedule"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_frame_timer.toggle_seen"]
+reason = "applied enable toggle from c16i back into clk, so the register file holds a new change until the last one is applied"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -97,6 +97,7 @@ MUTANTS = {
     'single_port_men_reset': pin_reset('sram_sp_1024x64.sv', 'always_ff @(posedge macro_clk) begin', 'men_q'),
     'two_port_wen_reset': pin_reset('sram_dp_1024x32.sv', 'always_ff @(posedge a_clk) begin', 'a_wen_q'),
     'gate_shut_in_reset': edit('.enable      (men | men_q | read_q | bist_any | !rst_n),', ' | !rst_n', ''),
+    'no_hold_of_next_change': edit('assign enables_apply =', ' & (enable_toggle == enable_seen_sync)', ''),
     'release_id': edit('CHIP_ID =', "16'h7512", "16'h7511"),
 }
 
@@ -124,6 +125,18 @@ def bench(options, name, rtl_dir):
             failed.append(f'{run} (hang)')
         if failed and name != 'unmutated':
             break
+
+    # The SRAM control pins are watched by the project's own bench, since the sign-off bench stays
+    # at the chip's pins.
+    if not failed or name == 'unmutated':
+        try:
+            result = subprocess.run(make + ['sram-pins-check', f'SRAM_PINS_RTL={" ".join(sources)}',
+                                            f'CHECKS_DIR={work}', f'SIMULATOR_THREADS={options.threads}'],
+                                    capture_output=True, text=True, timeout=RUN_SECONDS)
+            if result.returncode != 0:
+                failed.append('sram_pins')
+        except subprocess.TimeoutExpired:
+            failed.append('sram_pins (hang)')
     return failed
 
 

@@ -1,0 +1,366 @@
+`timescale 1ns/1ps
+
+module sram_pins_tb;
+
+  localparam realtime CLK_HALF = 5.0;       // 100 MHz
+  localparam realtime C16I_HALF = 30.5176;  // 16.384 MHz
+  localparam realtime SCLK_HALF = 25.0;     // 20 MHz
+  localparam realtime RESET_LENGTH = 300.0;
+  localparam int SLOTS = 256;
+  localparam int FRAME_EDGES = 2048;
+  localparam int FILL_WORDS = 2048;
+  localparam int OFFSETS = 12;
+
+  localparam logic [6:0] REG_CONTROL = 7'h01;
+  localparam logic [6:0] REG_RX_ENABLE_L = 7'h08;
+  localparam logic [6:0] REG_RX_ENABLE_H = 7'h09;
+  localparam logic [6:0] REG_TX_ENABLE_L = 7'h0A;
+  localparam logic [6:0] REG_TX_ENABLE_H = 7'h0B;
+  localparam logic [6:0] REG_CONN_ADDR = 7'h20;
+  localparam logic [6:0] REG_CONN_DATA = 7'h21;
+  localparam logic [6:0] REG_FILL_DATA = 7'h22;
+  localparam logic [6:0] REG_FILL_MODE = 7'h23;
+  localparam logic [15:0] CONTROL_SWAP = 16'h0001;
+  localparam logic [15:0] CONTROL_FILL_START = 16'h0004;
+
+  // PINS
+
+  logic        clk = 1'b0;
+  logic        c16i = 1'b0;
+  logic        sclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        cs_n = 1'b1;
+  logic        mosi = 1'b0;
+  logic        fpi = 1'b0;
+  logic        mfi = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        ode = 1'b1;
+  logic [31:0] sti = '0;
+  wire  [31:0] sto;
+  wire         c16o;
+  wire         fpo;
+  wire         miso;
+
+  brookite dut (
+    .sti       (sti),
+    .c16i      (c16i),
+    .fpi       (fpi),
+    .mfi       (mfi),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .sto       (sto),
+    .c16o      (c16o),
+    .fpo       (fpo),
+    .sclk      (sclk),
+    .cs_n      (cs_n),
+    .mosi      (mosi),
+    .miso      (miso),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .ode       (ode)
+  );
+
+  always #(CLK_HALF) clk = ~clk;
+  always #(C16I_HALF) c16i = ~c16i;
+  always #(SCLK_HALF) sclk = ~sclk;
+
+  // FRAMES
+
+  // FPI with MFI on every 2048th C16I edge and random stream bits, so that the data banks are busy
+  int c16i_count;
+
+  always @(negedge c16i) begin
+    c16i_count++;
+    fpi <= c16i_count % FRAME_EDGES == 0;
+    mfi <= c16i_count % FRAME_EDGES == 0;
+    sti <= $urandom;
+  end
+
+  // RESULTS
+
+  string first_fault = "";
+  int    connection_changes;              // control pin changes judged
+  int    bank_changes;
+  int    words_checked;
+  int    resets;
+  int    write_hits;                      // resets with a write held on the macro pins
+
+  function automatic void fail(string text);
+    if (first_fault == "")
+      first_fault = $sformatf("%s at %0.3f ns", text, $realtime);
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // SRAM CONTROL PINS
+
+  // A control pin may change only in the time step of a rising edge of its own macro's clock pin.
+  // Changes before the first such edge, from power-up and the first reset, are not judged.
+  function automatic void judge_pin(string macro, realtime rise_time, ref int changes);
+    if (rise_time < 0.0)
+      return;
+    changes++;
+    if ($realtime != rise_time)
+      fail($sformatf("%s control pin changed without a clock edge (last rising edge at %0.3f ns)", macro,
+                     rise_time));
+  endfunction
+
+  for (genvar m = 0; m < 4; m++) begin : g_connection_pins
+    realtime rise_time = -1.0;
+
+    always @(posedge dut.u_core.u_connection_memory.g_macro[m].u_macro.u_macro.A_CLK)
+      rise_time = $realtime;
+
+    always @(dut.u_core.u_connection_memory.g_macro[m].u_macro.u_macro.A_MEN
+             or dut.u_core.u_connection_memory.g_macro[m].u_macro.u_macro.A_WEN
+             or dut.u_core.u_connection_memory.g_macro[m].u_macro.u_macro.A_REN
+             or dut.u_core.u_connection_memory.g_macro[m].u_macro.u_macro.A_BIST_EN)
+      judge_pin($sformatf("connection macro %0d", m), rise_time, connection_changes);
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_bank_pins
+    realtime rise_time_a = -1.0;
+    realtime rise_time_b = -1.0;
+
+    always @(posedge dut.u_core.u_data_memory.g_bank[m].u_bank.u_macro.A_CLK)
+      rise_time_a = $realtime;
+
+    always @(posedge dut.u_core.u_data_memory.g_bank[m].u_bank.u_macro.B_CLK)
+      rise_time_b = $realtime;
+
+    always @(dut.u_core.u_data_memory.g_bank[m].u_bank.u_macro.A_MEN
+             or dut.u_core.u_data_memory.g_bank[m].u_bank.u_macro.A_WEN
+             or dut.u_core.u_data_memory.g_bank[m].u_bank.u_macro.A_REN
+             or dut.u_core.u_data_memory.g_bank[m].u_bank.u_macro.A_BIST_EN)
+      judge_pin($sformatf("data bank %0d port A", m), rise_time_a, bank_changes);
+
+    always @(dut.u_core.u_data_memory.g_bank[m].u_bank.u_macro.B_MEN
+             or dut.u_core.u_data_memory.g_bank[m].u_bank.u_macro.B_BIST_EN)
+      judge_pin($sformatf("data bank %0d port B", m), rise_time_b, bank_changes);
+  end
+
+  // CONNECTION MACRO CONTENTS
+
+  logic [63:0] saved_word [4][1024];
+
+  function automatic logic [63:0] connection_word(int macro, int address);
+    case (macro)
+      0: return dut.u_core.u_connection_memory.g_macro[0].u_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      1: return dut.u_core.u_connection_memory.g_macro[1].u_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      2: return dut.u_core.u_connection_memory.g_macro[2].u_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      default: return dut.u_core.u_connection_memory.g_macro[3].u_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    endcase
+  endfunction
+
+  // A write on the macro pins of page 1 in this CLK cycle
+  function automatic bit shadow_writing();
+    return dut.u_core.u_connection_memory.g_macro[2].u_macro.u_macro.A_MEN
+           && dut.u_core.u_connection_memory.g_macro[2].u_macro.u_macro.A_WEN
+           || dut.u_core.u_connection_memory.g_macro[3].u_macro.u_macro.A_MEN
+           && dut.u_core.u_connection_memory.g_macro[3].u_macro.u_macro.A_WEN;
+  endfunction
+
+  function automatic void save_words();
+    for (int macro = 0; macro < 4; macro++)
+      for (int address = 0; address < 1024; address++)
+        saved_word[macro][address] = connection_word(macro, address);
+  endfunction
+
+  // Word of a fill at a macro address {slot[6:0], group}, macros 2 * page + slot[7]
+  function automatic logic [63:0] fill_word(logic [15:0] data, logic [1:0] mode, int macro, int address);
+    logic [63:0] word;
+    logic [15:0] entry;
+    int slot;
+    int stream;
+    slot = 128 * (macro & 1) + (address >> 3);
+    for (int lane = 0; lane < 4; lane++) begin
+      stream = 4 * (address & 7) + lane;
+      entry = data;
+      if (mode[0])
+        entry[12:8] = entry[12:8] ^ 5'(stream);
+      if (mode[1])
+        entry[7:0] = entry[7:0] ^ 8'(slot);
+      word[16 * lane +: 16] = entry;
+    end
+    return word;
+  endfunction
+
+  // Words left by a reset in a fill of `page`: each is whole from before or whole from the fill
+  function automatic int check_fill_words(int page, logic [15:0] data, logic [1:0] mode);
+    logic [63:0] word;
+    int written;
+    written = 0;
+    for (int macro = 0; macro < 4; macro++)
+      for (int address = 0; address < 1024; address++) begin
+        word = connection_word(macro, address);
+        words_checked++;
+        if (word === saved_word[macro][address])
+          continue;
+        if (macro >> 1 == page && word === fill_word(data, mode, macro, address)) begin
+          written++;
+          continue;
+        end
+        fail($sformatf("connection macro %0d word %0d: %h, before %h", macro, address, word,
+                       saved_word[macro][address]));
+      end
+    return written;
+  endfunction
+
+  // Entry (stream, slot) of page 1 is old or `value`, and every other word is as it was
+  function automatic bit check_entry_word(int stream, int slot, logic [15:0] value);
+    logic [63:0] word;
+    logic [63:0] wanted;
+    int macro;
+    int address;
+    macro = 2 + slot / 128;
+    address = 8 * (slot % 128) + stream / 4;
+    wanted = saved_word[macro][address];
+    wanted[16 * (stream % 4) +: 16] = value;
+    word = connection_word(macro, address);
+    if (word !== saved_word[macro][address] && word !== wanted)
+      fail($sformatf("entry %0d of slot %0d after a reset: word %h, before %h, written %h", stream, slot,
+                     word, saved_word[macro][address], wanted));
+    saved_word[macro][address] = word;
+    void'(check_fill_words(-1, '0, '0));
+    return word === wanted;
+  endfunction
+
+  // SPI
+
+  int sclk_rises;
+
+  always @(posedge sclk)
+    sclk_rises++;
+
+  // Commands of {write, address, 8'h00, data}, mosi set on the falling edge before each sample
+  task automatic spi_write(logic [6:0] address, logic [15:0] value);
+    logic [31:0] command;
+    command = {1'b1, address, 8'h00, value};
+    @(negedge sclk);
+    cs_n = 1'b0;
+    for (int n = 0; n < 32; n++) begin
+      mosi = command[31 - n];
+      @(negedge sclk);
+    end
+    cs_n = 1'b1;
+    repeat (2) @(negedge sclk);
+  endtask
+
+  task automatic enable_streams();
+    spi_write(REG_RX_ENABLE_L, 16'hFFFF);
+    spi_write(REG_RX_ENABLE_H, 16'hFFFF);
+    spi_write(REG_TX_ENABLE_L, 16'hFFFF);
+    spi_write(REG_TX_ENABLE_H, 16'hFFFF);
+  endtask
+
+  // RESET
+
+  // rst_n falls in the middle of a CLK cycle, with a note of whether page 1 was being written
+  task automatic reset_mid_cycle(output bit writing);
+    @(posedge clk);
+    #(CLK_HALF);
+    writing = shadow_writing();
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    resets++;
+  endtask
+
+  // SEQUENCE
+
+  logic [15:0] data;
+  logic [15:0] value;
+  int written;
+  int stream;
+  int slot;
+  bit writing;
+  int entries_new;
+
+  initial begin
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    #(2000.0);
+
+    // both pages filled, so that every word has a known old value
+    for (int page = 0; page < 2; page++) begin
+      spi_write(REG_FILL_DATA, 16'($urandom));
+      spi_write(REG_FILL_MODE, 16'h0003);
+      spi_write(REG_CONTROL, CONTROL_FILL_START);
+      #(FILL_WORDS * 2 * CLK_HALF + 2000.0);
+      if (page == 0)
+        spi_write(REG_CONTROL, CONTROL_SWAP);
+      wait (c16i_count % FRAME_EDGES == 100);
+    end
+    enable_streams();
+
+    // page 0 active again after a reset, and no word changed by it
+    save_words();
+    reset_mid_cycle(writing);
+    #(2000.0);
+    enable_streams();
+    void'(check_fill_words(-1, '0, '0));
+
+    // reset in a fill of page 1, the shadow page after reset
+    save_words();
+    data = 16'($urandom);
+    spi_write(REG_FILL_DATA, data);
+    spi_write(REG_FILL_MODE, 16'h0003);
+    spi_write(REG_CONTROL, CONTROL_FILL_START);
+    #($urandom_range(1000, 19000));
+    reset_mid_cycle(writing);
+    #(2000.0);
+    enable_streams();
+    written = check_fill_words(1, data, 2'b11);
+    write_hits += writing;
+    $display("reset in a fill: %0d of %0d words written", written, FILL_WORDS);
+    if (!writing || written == 0 || written == FILL_WORDS)
+      fail("reset missed the fill");
+
+    // at each CLK offset after the last SCLK edge of a CONN_DATA write
+    save_words();
+    entries_new = 0;
+    for (int cycle = 0; cycle < OFFSETS; cycle++) begin
+      stream = $urandom_range(0, 31);
+      slot = $urandom_range(0, SLOTS - 1);
+      value = 16'($urandom);
+      spi_write(REG_CONN_ADDR, 16'(stream * SLOTS + slot));
+      fork
+        spi_write(REG_CONN_DATA, value);
+        begin
+          @(posedge cs_n);
+          repeat (cycle) @(posedge clk);
+          reset_mid_cycle(writing);
+        end
+      join
+      #(2000.0);
+      enable_streams();
+      if (writing)
+        $display("reset %0d CLK cycles after cs_n rose held a write on the pins", cycle);
+      write_hits += writing;
+      entries_new += check_entry_word(stream, slot, value);
+    end
+    $display("reset in a CONN_DATA write: %0d of %0d resets fell in the write cycle, %0d entries new",
+             write_hits - 1, OFFSETS, entries_new);
+    if (write_hits < 2)
+      fail("no reset fell in a CONN_DATA write");
+
+    // reset while every stream runs, then one more frame
+    wait (c16i_count % FRAME_EDGES == 100);
+    wait (c16i_count % FRAME_EDGES == 1000);
+    save_words();
+    reset_mid_cycle(writing);
+    #(2000.0);
+    enable_streams();
+    void'(check_fill_words(-1, '0, '0));
+    wait (c16i_count % FRAME_EDGES == 100);
+    wait (c16i_count % FRAME_EDGES == 1000);
+
+    if (first_fault == "")
+      $display("sram pins: PASS, %0d connection and %0d data bank control pin changes, %0d resets (%0d in a write cycle), %0d words checked",
+               connection_changes, bank_changes, resets, write_hits, words_checked);
+    else
+      $display("sram pins: FAIL, %s", first_fault);
+    $finish;
+  end
+
+endmodule
