@@ -602,3 +602,69 @@ reviewed text already held the cases that meet (interface document, Requests tha
      - Fixed in the interface document: a cancel before the first ``SWAP`` after a CLK reset finds
        nothing, and a swap requested while only the C16I domain is in reset stays pending.
      - swap cancel run (cancel after each reset)
+
+Frame pulse and reset revision
+==============================
+
+Release 1.4 mends five faults of release 1.3 as a metal-only change of its layout: an FPI on a slot
+edge of the free count, enables applied a frame apart across an early FPI, stream pads driving after
+a shortened frame, MFI kept in a frame without FPI, and the SRAM control pin registers cleared between
+clock edges. Once the RTL patch passed its tests, the change was reviewed with the specification, the
+interface document and the release 1.3 and 1.4 sources in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FR-1
+     - Two enable changes around an FPI at count 8 to 15: the FPI makes the new count's edge 7 a
+       boundary before the C16I side has applied the first change, the second change toggles
+       ``enable_toggle`` back, and the C16I side, which compares levels, applies neither while the
+       clk side runs with the second.
+     - blocks function
+     - Fixed: the C16I side's applied toggle comes back into ``clk`` through two flops, and the
+       register file latches no change at a boundary while the two toggles differ. The change then
+       waits one boundary. The specification (Stream enables) and the interface document (Enables)
+       say so.
+     - patched testbench, ``fpi_enable_pair``; sign-off crossings; mutation check of the new logic
+   * - FR-2
+     - ``armed`` and ``cut`` are in no scan chain, and no document said so.
+     - test
+     - Stated in the specification (Test modes) and the integration notes, with the two flops of the
+       new synchronizer. Stitching them would change the chains' order and length, which the
+       metal-only change keeps.
+     - scan shift check (the chains are unchanged)
+   * - FR-3
+     - The FPI pin now reaches the slot edge, the clock gate enables, the read pointer and the
+       serializers through logic, so its hold paths end deep in the C16I tree.
+     - timing risk
+     - No change: the sign-off timing of the revision covers these paths in every mode and corner.
+     - sign-off slack check; slack on the nets of the change
+   * - FR-4
+     - The specification said that the FPI's edge loads nothing from the FIFOs, while the serializers
+       do load at an FPI off the cadence, and that the edge is edge 0 although the receive bit phase
+       still follows the free count there. The interface document gave edge 23 of the frame for the
+       enables without the early FPI.
+     - documentation
+     - Fixed in the documents: the edge takes no entry off the FIFOs, the bit phase at that one edge
+       touches only bytes of the shortened frame, and the Enables section gives the wait of FR-1.
+     - review of the documents
+   * - FR-5
+     - The reset term of the SRAM port gate enables changes asynchronously as the reset asserts. On an
+       idle port that can clip a macro clock pulse.
+     - low
+     - No change: a busy port's gate is already open, and an idle port holds MEN low, so the clipped
+       pulse starts no access. The specification (Resets) says so. At power-up the first reset
+       edge acts on pin registers of unknown value, while the macros' contents are unknown anyway.
+       The four-state reset check passes on the revision's RTL and netlist.
+     - four-state reset check; SRAM control pin bench
+   * - FR-6
+     - Comments in the new RTL ran longer than the team's rules, and one line past 100 columns.
+     - style
+     - Fixed in the patch.
+     - none

@@ -69,7 +69,7 @@
       "+test=quarter_spread,fpi_quiet",
       "+test=quarter_grouped,mfi_free_run",
       "+test=idle,swap_cancel,reset_writes",
-      "+test=delay_edges",
+      "+test=delay_edges,fpi_enable_pair",
       "+test=swap_pending",
       "+test=resets",
       "+test=bist",
