@@ -164,7 +164,7 @@ own-checks-eco2:
 	  MEASURE_DESIGN_JSON=eco2/design.json \
 	  MEASURE_POWER_BEFORE="build/measure/eco1/power build/signoff/$(ECO_NAME)/layout/final.v build/signoff/$(ECO_NAME)/parasitics" \
 	  BIST_DIR=build/bist/eco2 BIST_NETLIST=$(ECO2_RESULTS)/6_final.v BIST_LAYOUT_DB=$(ECO2_RESULTS)/6_final.odb \
-	  BIST_ID=29970
+	  BIST_ID=29970 ECO_PINOUT_DEF=$(ECO2_DEF)
 
 measure-eco2-net-slack:
 	$(MAKE) --no-print-directory measure-eco-net-slack ECO_NETS=$(ECO2_NETS)

@@ -13,6 +13,6 @@ ECO_PINOUT_DEF ?= $(FLOW_WORK)/brookite_eco1_final.def
 .PHONY: pinout-check
 pinout-check:
 	mkdir -p build/checks
-	python3 scripts/pinout.py --def $(ECO_PINOUT_DEF) --lef $(PINOUT_LEFS) --out build/checks/pinout_eco1.rst
-	cmp build/checks/pinout_eco1.rst $(PINOUT_DOC)
+	python3 scripts/pinout.py --def $(ECO_PINOUT_DEF) --lef $(PINOUT_LEFS) --out build/checks/pinout_$(notdir $(ECO_PINOUT_DEF)).rst
+	cmp build/checks/pinout_$(notdir $(ECO_PINOUT_DEF)).rst $(PINOUT_DOC)
 	@echo "pinout: the revision's pads equal $(PINOUT_DOC)"
