@@ -7,7 +7,8 @@ import shutil
 import subprocess
 import sys
 
-RUNS = ['fpi_slot_edge', 'fpi_enables', 'fpi_enable_pair', 'fpi_quiet', 'mfi_free_run', 'reset_writes', 'delay_edges']
+RUNS = ['fpi_slot_edge', 'fpi_enables', 'fpi_enable_pair', 'fpi_quiet', 'mfi_free_run', 'reset_writes', 'swap_cancel',
+        'delay_edges']
 RUN_SECONDS = 600
 
 
