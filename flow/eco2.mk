@@ -102,8 +102,12 @@ eco2-layout: $(STAMPS)/eco2_layout.done
 
 # REPORT, GDS, SEAL, FILL AND DEF
 
-$(STAMPS)/eco2_final.inputs: $(STAMPS)/eco2_layout.done FORCE
-	@$(call hash_files,$@,$(STAMPS)/eco2_layout.outputs flow/finish_gds.py flow/write_def.tcl)
+# The fill step keeps Activ and GatPoly fill clear of every instance, the vias of new wires too, so
+# the revision takes that base-layer fill from release 1.3's GDS and regenerates only the metal fill.
+
+$(STAMPS)/eco2_final.inputs: $(STAMPS)/eco2_layout.done $(STAMPS)/eco_final.done FORCE
+	@$(call hash_files,$@,$(STAMPS)/eco2_layout.outputs $(STAMPS)/eco_final.outputs flow/finish_gds.py \
+	  flow/write_def.tcl flow/eco/keep_base_fill.py)
 
 $(STAMPS)/eco2_final.done: $(STAMPS)/eco2_final.inputs
 	rm -f $(ECO2_RESULTS)/6_final.* $(ECO2_RESULTS)/6_1_merged.gds
@@ -113,7 +117,10 @@ $(STAMPS)/eco2_final.done: $(STAMPS)/eco2_final.inputs
 	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-gds
 	LAYOUT_DB=$(ECO2_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO2_DEF) \
 	  $(call router,flow/write_def.tcl,$(ECO2_LAYOUT_DIR)/write_final_def.log)
-	$(call seal_and_fill,$(ECO2_RESULTS)/6_final.gds,$(ECO2_FINISH_DIR),$(ECO2_GDS))
+	$(call seal_and_fill,$(ECO2_RESULTS)/6_final.gds,$(ECO2_FINISH_DIR),$(ECO2_FINISH_DIR)/filled.gds)
+	$(KIT_KLAYOUT) -r flow/eco/keep_base_fill.py -rd input=$(ECO2_FINISH_DIR)/filled.gds -rd start=$(ECO_GDS) \
+	  -rd output=$(ECO2_GDS) > $(ECO2_FINISH_DIR)/keep_base_fill.log 2>&1 || { tail -5 $(ECO2_FINISH_DIR)/keep_base_fill.log; exit 1; }
+	grep -h '^keep_base_fill:' $(ECO2_FINISH_DIR)/keep_base_fill.log
 	$(call hash_files,$(STAMPS)/eco2_final.outputs,$(ECO2_GDS) $(ECO2_DEF))
 	touch $@
 
