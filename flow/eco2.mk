@@ -162,6 +162,8 @@ check-spares-eco2:
 ECO2_OWN_CHECKS := eco2-masks eco2-rerouted eco2-model-test eco2-mutants sram-pins-check scan-shift reset-sim \
   measure measure-eco2-net-slack check-spares-eco2 bist-gate pinout-check
 own-checks-eco2:
+	mkdir -p $(ECO2_LAYOUT_DIR)
+	cat $(ECO_SPARES_USED) $(ECO2_SPARES_USED) > $(ECO2_SPARES_ALL)
 	$(MAKE) -k --no-print-directory $(ECO2_OWN_CHECKS) \
 	  SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v RESET_NETLIST=$(ECO2_RESULTS)/6_final.v \
 	  RESET_RTL="$(sort $(wildcard $(ECO2_SOURCES)/rtl/*.sv))" CHECKS_DIR=build/checks/eco2 \
