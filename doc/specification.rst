@@ -984,6 +984,9 @@ No cell is added, moved or resized.
   pin registers inactive.
 * ``ID`` bit 0 takes its release 1.2 next state again, so the inverter and AND-OR-invert that release
   1.3 used for it go back to their tie nets.
+* The Activ and GatPoly fill is taken from the release 1.3 GDS, and only the metal fill is made
+  again, since the fill step keeps base-layer fill clear of every instance, the new wires' vias
+  included.
 
 Verification
 ============

@@ -106,6 +106,9 @@ hold i2               3599e80 [6]  GDS        +0.315   0       +0.100      1,769
 release 1.2           3a867a7      GDS        +0.315   0       +0.100      1,769      0      0    release_1_2
 1.2 rebuilt for 1.3   3a867a7      GDS        +0.315   0       +0.100      1,769      0      0    release_1_3
 release 1.3 (ECO)     3a64ea2[10]  ECO GDS    +0.315   0       +0.100      1,769      n/a    0    eco_swap_cancel
+1.2, 1.3 for 1.4      7f31623      ECO GDS    +0.315   0       +0.100      1,769      n/a    0    release_1_4
+1.4 first GDS         d4da2af[11]  ECO GDS    +0.315   0       +0.101      1,769      n/a    0    release_1_4
+release 1.4 (ECO)     b8ccf72[11]  ECO GDS    +0.315   0       +0.101      1,769      n/a    0    eco_frame_pulse
 ====================  ===========  =========  =======  ======  ==========  =========  =====  ===  ==============
 
 [1] before hold repair, at the SRAM input pins. [2] at sign-off, mosi into the SPI shift
@@ -115,7 +118,10 @@ RTL, with the hold settings of each trial. [7] frozen RTL, with the floorplan an
 settings of each trial and the release 1.1 hold settings. [8] at global route, from the step's
 log. [9] clock-tree and global-route steps. [10] release 1.2's RTL with ``eco/rtl.patch``, made
 as a metal-only change of the rebuilt release 1.2 layout with four spare cells and 14 nets routed
-again (incremental global route, so no overflow figure). n/r: not recorded for that run. Cells:
+again (incremental global route, so no overflow figure). [11] release 1.3's RTL with
+``eco2/rtl.patch``, made as a metal-only change of the rebuilt release 1.3 layout with 79 spare
+cells and 198 nets routed again; the first GDS failed the mask comparison on base-layer fill, and
+the second keeps release 1.3's. n/r: not recorded for that run. Cells:
 the hold cells of every repair step.
 
 From release 1.0 on, the overflow is the global router's last count of tracks short (``GRT-9038``
