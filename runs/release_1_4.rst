@@ -102,6 +102,9 @@ The hand-off views were built from release 1.4's database and GDS after the seco
 handoff``), and the layout picture and IR map in doc/ are release 1.4's. The DEF and database did
 not change in the third part, which rebuilt only the GDS.
 
+CI (``.ci/run``) passed in a fresh clone on commit 83a9e2e in 514 s and on commit 44a8d3e, which
+holds these records, in 503 s, each with release 1.4's lock, design and bench checks.
+
 What the run did not check
 --------------------------
 
