@@ -47,8 +47,10 @@ Clocks and reset
 * C16I: 16.384 MHz from the backplane, asynchronous to CLK. FPI high for one C16I period every 2,048
   periods, MFI with the FPI that starts a multiframe.
 * SCLK: up to 20 MHz, SPI mode 0, needed only during transfers.
-* ``rst_n`` low for at least 300 ns with CLK and C16I running. After reset no stream is enabled and
-  every stream output is in high impedance.
+* CLK and C16I may each be up to 100 ppm off nominal.
+* ``rst_n`` low for at least 300 ns with CLK running. C16I may be stopped, as in Bring-up, and its
+  domain then leaves reset on its second C16I edge after the release. After reset no stream is
+  enabled and every stream output is in high impedance.
 * SPI timing, including the ``cs_n`` high time and lag, is given in the Brookite-TSI interface
   document, section SPI commands.
 
@@ -69,8 +71,9 @@ Bring-up
 
 Later connection changes are made in the shadow page and swapped in at a multiframe. While a swap is
 pending, writes to the shadow page are refused (``WRITE_REFUSED``), so software waits for
-``SWAP_PENDING`` to clear before writing again. A bit delay can be changed only while its input stream
-is disabled.
+``SWAP_PENDING`` to clear before writing again. A bit delay field is written only while its input
+stream is disabled, and no sooner than 260 us (two frames) after the write that clears the stream's
+requested input enable.
 
 Output drive enable
 ===================

@@ -81,8 +81,8 @@ Counting the rising edges of a command from ``n = 0`` (the edge that samples bit
 
 * The master samples MISO at rising edge ``n`` for bit ``31 - n``, and the chip launches that bit at
   rising edge ``n - 1``. MISO is 0 outside a read's data field.
-* A read's register value is taken after edge 7 (address known) and is the value after every write
-  that completed before that point.
+* A read's register value is taken 3 to 5 CLK cycles after edge 7 (address known) and is the value
+  after every write that completed before that point.
 * A write takes effect within 6 CLK cycles after edge 31.
 * A command cut short by ``cs_n`` rising is discarded.
 * ``cs_n`` high time, and the lag from the last SCLK rising edge to ``cs_n`` rising, are each at least
@@ -151,16 +151,18 @@ Bit    Name                 Kind    Set when
 7      ``STREAMS_ACTIVE``   state   any applied enable is set, or the C16I side is still busy
 =====  ===================  ======  ==============================================================
 
-The sticky bits are cleared only by ``CONTROL.CLEAR`` and by reset. ``STREAMS_ACTIVE`` stays set for
-about one C16I period after the last stream stops on the C16I side, plus two CLK cycles of
-synchronization.
+The sticky bits are cleared only by ``CONTROL.CLEAR`` and by reset. ``STREAMS_ACTIVE`` clears within 3
+CLK cycles after edge 25 of the frame whose boundary applies the last disable. Where an FPI between
+that boundary and edge 23 moves the applying edge to edge 7 or 15 of the new count (specification,
+section Stream enables), it clears within 3 CLK cycles after edge 9 or 17 of that count.
 
 BIST_RESULT (0x03) and BIST_CONFIG (0x04)
 -----------------------------------------
 
 ``BIST_RESULT[7:0]`` holds one pass bit per macro, with bits 0 to 3 for data banks 0 to 3 and bits 4 to 7
 for connection macros 0 to 3 (bank and macro numbers as in the specification, section Memories). It is
-cleared when a start is accepted and is valid when ``BIST_DONE`` is set.
+cleared when a start is accepted and is valid when ``BIST_DONE`` is set. It reads 0 while
+``BIST_BUSY`` is set.
 
 =====  ===========  ================================================================================
 Bit    Name         Use
@@ -186,11 +188,12 @@ edges of the one that applied the last change, a new request waits for the bound
 BIT_DELAY_n (0x10 to 0x17)
 --------------------------
 
-Bits ``4m + 2 : 4m`` of ``BIT_DELAY_n`` hold the bit delay (0 to 7) of input stream ``4n + m``. Bits
-3, 7, 11 and 15 read 0. A field may be written only while its stream's requested and applied input
-enables are both clear. A write leaves the field of every stream with either enable set as it is and
-sets ``WRITE_REFUSED``, even where the value written equals the present one. Other fields of the same
-write are taken.
+Bits ``4m + 2 : 4m`` of ``BIT_DELAY_n`` hold the bit delay (0 to 7) of input stream ``4n + m``. Bits 3,
+7, 11 and 15 read 0. A field may be written only while its stream's requested and applied input enables
+are both clear. Software writes a field no sooner than 260 us (two frames) after the write that clears
+its stream's requested input enable (see Requests that meet, Bit delay and the engine). A write leaves
+the field of every stream with either enable set as it is and sets ``WRITE_REFUSED``, even where the
+value written equals the present one. Other fields of the same write are taken.
 
 Connection writes
 =================
@@ -310,8 +313,8 @@ SPI and registers
   because the applied enables take the requested value held before the cycle. A testbench keeps enable
   writes more than two C16I periods away from edge 7.
 * **Bit delay and the engine.** The engine's page choice uses the source stream's present bit delay.
-  A delay can change only while that stream is disabled, and its bytes are then undefined, so the
-  order is free.
+  A delay changes only when the engine no longer reads a defined byte of that stream, so the order is
+  free.
 
 Connection page
 ---------------
@@ -410,8 +413,9 @@ Pins
   is neither a slot edge nor a frame start, whatever the free count was. Every stream pad is off from
   that edge through edge 22 of the new count, and from edge 23 (output slot 0) the entries' OE and the
   applied enables act again. Bytes in the output frames that overlap the shortened frame are
-  unspecified. An FPI on the cadence changes nothing. In release 1.3 the output enables followed the
-  entries through the shortened frame.
+  unspecified, and so are the bytes that later output frames read from the shortened frame. An FPI on
+  the cadence changes nothing. In release 1.3 the output enables followed the entries through the
+  shortened frame.
 * **FPI just after an enable change.** Enables latched at a boundary reach the C16I side at the FIFO
   entry of output slot 0 that the engine wrote for them, also when an FPI comes between edge 7 and
   edge 23 (see the specification, section Stream enables).

@@ -76,18 +76,20 @@ Edges at the pins
   edge that samples bit 0 of output slot 0.
 
 The output frame therefore starts exactly 3 slots (24 periods) after the input frame. Without FPI the
-edge count runs free with a period of 2,048. The edge that samples FPI high is edge 0, and it is never
-a slot edge or a frame start, whatever the free count was. It captures no slot, takes no entry off
-the FIFOs and launches no FPO, and the next slot edge is edge 7 (release 1.3: the FPI's edge still
-acted as a slot edge or a frame start where the free count made it one). The receive bit phase still
-follows the free count at that one edge, which touches only bytes of the shortened frame.
+edge count runs free with a period of 2,048. Before the first FPI after a reset its value, and so the
+place of FPO, is free. The edge that samples FPI high is edge 0, and it is never a slot edge or a frame
+start, whatever the free count was. It captures no slot, takes no entry off the FIFOs and launches no
+FPO, and the next slot edge is edge 7 (release 1.3: the FPI's edge still acted as a slot edge or a frame
+start where the free count made it one). The receive bit phase still follows the free count at that one
+edge, which touches only bytes of the shortened frame.
 
 An FPI off the cadence (free count not 0 at its edge) shortens the frame that it ends. Every serializer
 then loads at that FPI's edge and at the slot edges 7 and 15 with its output enable clear, so every
 stream pad is off from edge 0 through edge 22 of the new count. From edge 23 (output slot 0) the
 entries' OE and the applied enables act again. Bytes in the output frames that overlap the shortened
-frame are unspecified. An FPI on the cadence changes nothing. In release 1.3 the pads followed the
-entries' OE through a shortened frame.
+frame are unspecified, and so are the bytes that later output frames read from the shortened frame. An
+FPI on the cadence changes nothing. In release 1.3 the pads followed the entries' OE through a shortened
+frame.
 
 Slot edges and the strobe
 -------------------------
@@ -499,7 +501,7 @@ rebuilt, we clock each SRAM ahead instead:
 
 * The clock pins of one SRAM that share a leaf (the functional and BIST clock of a port) move
   together up their branch, through clock buffers only and never above the gate in front of them,
-  to the earliest tap that leads their old arrival by at most 0.45 ns at the fast corner.
+  to the earliest tap that leads their old arrival by at most 0.55 ns at the fast corner.
 * A new 2x buffer at the SRAM's clock pin drives the moved pins, so the tap gains one buffer input
   and its wire. At the tap, the buffer's long wire gave the SRAM a slow edge and a longer hold time.
   A leaf buffer left without loads is removed.
@@ -543,15 +545,18 @@ samples it, and that register can be left settling from the changing request.
 Minimum length
 --------------
 
-The minimum ``rst_n`` low time is **300 ns with CLK and C16I running**. Assertion clears every reset
-flop at once without a clock, so the length is set by what must be clocked while in reset. The receiving
-side of every toggle crossing loads its copy of the toggle, three flops deep, and every clock gate latch
-must see a low phase of its clock to close. The slowest such clock is C16I. Three C16I periods plus one
-for the unknown phase of the assertion are 244 ns, so 300 ns leaves about one C16I period of margin.
-On ``clk`` the same chain takes 40 ns, and the SRAM control pin registers, which clear on CLK edges in
-reset, get 30 edges. SCLK is not required to run, because in the ``sclk`` domain the reset clears only
-the command toggle, which changes only at the 32nd edge of a command, long after that domain's
-synchronizer has released on the first two edges of the next transfer.
+The minimum ``rst_n`` low time is **300 ns with CLK running**. C16I may be stopped, as in the
+integration notes' Bring-up, and its domain then leaves reset on its second C16I edge after the
+release. Assertion clears every reset flop at once without a clock, so the length is set by what must
+be clocked while in reset. On ``clk`` the receiving side of every toggle crossing loads its copy of
+the toggle, three flops deep, and every clock gate latch must see a low phase of CLK to close. Three
+CLK periods plus one for the unknown phase of the assertion are 40 ns, and the SRAM control pin
+registers, which clear on CLK edges in reset, get 30 edges. The C16I domain needs no edge in reset:
+every C16I flop that must be cleared has an asynchronous clear, and its clock gate latches close in
+C16I's first low phase, which comes before the second edge that releases the domain. SCLK is not
+required to run, because in the ``sclk`` domain the reset clears only the command toggle, which
+changes only at the 32nd edge of a command, long after that domain's synchronizer has released on the
+first two edges of the next transfer.
 
 One domain in reset
 -------------------
