@@ -45,7 +45,30 @@ module reset_tb;
   );
 
   always #(ClkHalf) clk = ~clk;
-  always #(C16iHalf) c16i = ~c16i;
+
+  // C16I runs from the start, or with +c16i_stop=low or high it is held at that level through the
+  // reset and starts +c16i_start_ns after time 0, as when a chip leaves reset before the backplane
+  // clock comes.
+  string c16i_stop;
+  int    c16i_start_ns;
+
+  initial begin
+    if (!$value$plusargs("c16i_stop=%s", c16i_stop)) begin
+      c16i_stop = "none";
+    end
+    if (!$value$plusargs("c16i_start_ns=%d", c16i_start_ns)) begin
+      c16i_start_ns = 0;
+    end
+    if (c16i_stop == "high") begin
+      c16i = 1'b1;
+    end else if (c16i_stop != "low" && c16i_stop != "none") begin
+      $fatal(1, "reset: +c16i_stop=%s is not none, low or high", c16i_stop);
+    end
+    if (c16i_stop != "none") begin
+      #(c16i_start_ns);
+    end
+    forever #(C16iHalf) c16i = ~c16i;
+  end
 
   // OUTPUT CHECKS
   bit checking = 1'b0;
@@ -99,7 +122,7 @@ module reset_tb;
       reset_ns = ResetNs;
     end
 
-    // Every register starts unknown, and the clocks run through the reset
+    // Every register starts unknown, and CLK runs through the reset
     #1;
     if (reset_ns > 0) begin
       rst_n = 1'b0;
@@ -107,7 +130,8 @@ module reset_tb;
     end
     rst_n = 1'b1;
     checking = 1'b1;
-    $display("reset: rst_n low for %0d ns, checks from %0d ns", reset_ns, $time);
+    $display("reset: rst_n low for %0d ns, checks from %0d ns, C16I stopped: %s, starting at %0d ns",
+             reset_ns, $time, c16i_stop, c16i_stop == "none" ? 0 : c16i_start_ns);
 
     // A frame pulse, so that FPO is driven high once
     @(negedge c16i);
