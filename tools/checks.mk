@@ -49,17 +49,37 @@ scan-shift:
 
 # FOUR-STATE RESET
 
+# Each design runs three times: C16I running through the reset, and C16I held low or high through it
+# and started 2 us after time 0, 1.7 us after the release.
+RESET_CASES ?= running stopped_low stopped_high
+RESET_CASE_ARGS_running :=
+RESET_CASE_ARGS_stopped_low := +c16i_stop=low +c16i_start_ns=2000
+RESET_CASE_ARGS_stopped_high := +c16i_stop=high +c16i_start_ns=2000
+
+# $(1): design files, $(2): log stem. Every case runs, and the target fails if any of them failed.
+define reset_runs
+	failed=0; for case in $(RESET_CASES); do \
+	  case $$case in \
+	    running) case_args="$(RESET_CASE_ARGS_running)" ;; \
+	    stopped_low) case_args="$(RESET_CASE_ARGS_stopped_low)" ;; \
+	    stopped_high) case_args="$(RESET_CASE_ARGS_stopped_high)" ;; \
+	    *) echo "unknown reset case $$case"; exit 1 ;; \
+	  esac; \
+	  log=$(CHECKS_DIR)/$(2)_$$case.log; \
+	  status=0; $(SIMULATE) --top reset_tb tests/reset/reset_tb.sv $(1) $$case_args $(RESET_ARGS) \
+	    > $$log 2>&1 || status=$$?; \
+	  echo "== $(2) $$case"; \
+	  ( $(call simulation_result,$$log,reset) ) || failed=1; \
+	done; exit $$failed
+endef
+
 reset-sim: reset-sim-rtl reset-sim-netlist
 
 reset-sim-rtl:
 	mkdir -p $(CHECKS_DIR)
-	status=0; $(SIMULATE) --top reset_tb tests/reset/reset_tb.sv $(RESET_RTL) $(RESET_ARGS) \
-	  > $(CHECKS_DIR)/reset_rtl.log 2>&1 || status=$$?; \
-	$(call simulation_result,$(CHECKS_DIR)/reset_rtl.log,reset)
+	$(call reset_runs,$(RESET_RTL),reset_rtl)
 
 reset-sim-netlist:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/netlist_spares.py --netlist $(RESET_NETLIST) $(SPARE_USED_ARGS)
-	status=0; $(SIMULATE) --top reset_tb tests/reset/reset_tb.sv $(RESET_NETLIST) $(RESET_ARGS) \
-	  > $(CHECKS_DIR)/reset_netlist.log 2>&1 || status=$$?; \
-	$(call simulation_result,$(CHECKS_DIR)/reset_netlist.log,reset)
+	$(call reset_runs,$(RESET_NETLIST),reset_netlist)

@@ -30,7 +30,7 @@ define bench_verdict
 	grep '^FIGURE' $(1) || true
 endef
 
-.PHONY: sim sim-all bench bench-all bench-build crosscheck-vectors
+.PHONY: sim sim-all bench bench-all bench-build bench-tolerance crosscheck-vectors
 
 # FOUR-STATE RUNS IN POPPY
 
@@ -81,6 +81,28 @@ bench-all: $(BENCH_BINARY)
 	  printf '%-18s %-11s %6.2f s\n' $$run "$$verdict" $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	done; \
 	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); exit $$failed
+
+# CLOCK TOLERANCE
+
+# CLK and C16I may each be 100 ppm off nominal, so every run goes once with the CLK period 200 ppm
+# short and once 200 ppm long against the bench's nominal C16I, the two ends of their ratio. A run
+# passes as in bench, and only if its log names the period that it was given.
+BENCH_TOLERANCE_PERIODS ?= 9.998 10.002
+
+bench-tolerance: $(BENCH_BINARY)
+	failed=0; passed=0; for period in $(BENCH_TOLERANCE_PERIODS); do for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/tolerance_$${period}_$$run.log; status=0; \
+	  $(BENCH_BINARY) +test=$$run +seed=$(SEED) +period_ns=$$period > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep '^BENCH ' $$log | tail -n 1 || true); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log \
+	    && grep -q "clk period $$(printf '%.3f' $$period) ns" $$log; then \
+	    passed=$$((passed + 1)); printf 'tolerance: %s ns %-34s PASS\n' $$period $$run; \
+	  else \
+	    failed=$$((failed + 1)); printf 'tolerance: %s ns %-34s FAIL (exit %s, %s)\n' $$period $$run $$status $$log; \
+	    grep -E '^(ERROR|%Error)' $$log | head -n 3 || true; \
+	  fi; \
+	done; done; \
+	echo "tolerance: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Vectors from the reference model, committed under tests/cases
 crosscheck-vectors:
