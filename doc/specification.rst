@@ -1007,6 +1007,12 @@ swap with writes pending, each reset alone and together, BIST on good macros and
 timing and ``ode`` with clocks stopped. The FIFO pointer sequence is checked at every depth from 2 to 8
 by a unit test, because the top-level testbench cannot override parameters.
 
+The project's four-state reset check starts each release's RTL and layout netlist from an unknown
+state three times: with C16I running through the reset, and with C16I held low or high through it
+and started 1.7 us after the release. Release 1.4's bench entries also run with the CLK period 200 ppm
+short and 200 ppm long (``make eco2-tolerance``), the two ends of the clock ratio that a 100 ppm
+tolerance on each clock allows.
+
 RTL assertions cover what the testbench cannot reach:
 
 * ``data_memory``: port A and port B never address the same word in one cycle.

@@ -21,7 +21,7 @@ ECO2_SPARES_USED := $(ECO2_LAYOUT_DIR)/spares_used.txt
 ECO2_NETS := $(ECO2_LAYOUT_DIR)/eco_nets.txt
 
 .PHONY: eco2-sources eco2-synth eco2-plan eco2-layout eco2-final eco2-masks eco2-rerouted signoff-eco2 \
-  own-checks-eco2 check-spares-eco2 eco2-test eco2-model-test measure-eco2-net-slack
+  own-checks-eco2 check-spares-eco2 eco2-test eco2-model-test eco2-tolerance measure-eco2-net-slack
 
 # SOURCES AND SYNTHESIS
 
@@ -159,7 +159,7 @@ check-spares-eco2:
 	exit $$status
 
 # The project's own checks on the revision's layout, with release 1.3's power beside it
-ECO2_OWN_CHECKS := eco2-masks eco2-rerouted eco2-model-test eco2-mutants sram-pins-check scan-shift reset-sim \
+ECO2_OWN_CHECKS := eco2-masks eco2-rerouted eco2-model-test eco2-tolerance eco2-mutants sram-pins-check scan-shift reset-sim \
   measure measure-eco2-net-slack check-spares-eco2 bist-gate pinout-check
 own-checks-eco2:
 	mkdir -p $(ECO2_LAYOUT_DIR)
@@ -191,6 +191,15 @@ eco2-test: $(STAMPS)/eco2_sources.done
 eco2-mutants: $(STAMPS)/eco2_sources.done
 	python3 tests/eco2_mutants.py --patch eco2/rtl.patch --sources $(ECO2_SOURCES) --work $(ECO2_DIR)/mutants \
 	  --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))"
+
+# The revision's bench entries, as the sign-off configuration lists them, at both ends of the clock
+# ratio that the integration notes allow.
+ECO2_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("eco2/design.json"))["bench"]["plusargs"]))')
+eco2-tolerance: $(STAMPS)/eco2_sources.done
+	@[ -n "$(strip $(ECO2_BENCH_RUNS))" ] || { echo "tolerance: no bench entries in eco2/design.json"; exit 1; }
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-tolerance BENCH_DIR=$(ECO2_DIR)/tolerance \
+	  BENCH_RTL="$(sort $(wildcard $(ECO2_SOURCES)/rtl/*.sv))" BENCH_SOURCES=$(ECO2_SOURCES)/tb/brookite_tb.sv \
+	  BENCH_RUNS="$(ECO2_BENCH_RUNS)"
 
 # The sign-off bench may not reach inside the design, so the SRAM control pins are watched by a bench
 # of the project's own: every pin change must fall in a time step with a rising edge of its macro's
