@@ -1011,7 +1011,9 @@ The project's four-state reset check starts each release's RTL and layout netlis
 state three times: with C16I running through the reset, and with C16I held low or high through it
 and started 1.7 us after the release. Release 1.4's bench entries also run with the CLK period 200 ppm
 short and 200 ppm long (``make eco2-tolerance``), the two ends of the clock ratio that a 100 ppm
-tolerance on each clock allows.
+tolerance on each clock allows. A probe bound into that testbench (``make eco2-register-timing``)
+checks over the same entries where ``STREAMS_ACTIVE`` clears, when a read takes its value and that
+``BIST_RESULT`` reads 0 during a run, as the interface document gives them.
 
 RTL assertions cover what the testbench cannot reach:
 

@@ -21,7 +21,7 @@ ECO2_SPARES_USED := $(ECO2_LAYOUT_DIR)/spares_used.txt
 ECO2_NETS := $(ECO2_LAYOUT_DIR)/eco_nets.txt
 
 .PHONY: eco2-sources eco2-synth eco2-plan eco2-layout eco2-final eco2-masks eco2-rerouted signoff-eco2 \
-  own-checks-eco2 check-spares-eco2 eco2-test eco2-model-test eco2-tolerance measure-eco2-net-slack
+  own-checks-eco2 check-spares-eco2 eco2-test eco2-model-test eco2-tolerance eco2-register-timing measure-eco2-net-slack
 
 # SOURCES AND SYNTHESIS
 
@@ -159,7 +159,7 @@ check-spares-eco2:
 	exit $$status
 
 # The project's own checks on the revision's layout, with release 1.3's power beside it
-ECO2_OWN_CHECKS := eco2-masks eco2-rerouted eco2-model-test eco2-tolerance eco2-mutants sram-pins-check scan-shift reset-sim \
+ECO2_OWN_CHECKS := eco2-masks eco2-rerouted eco2-model-test eco2-tolerance eco2-register-timing eco2-mutants sram-pins-check scan-shift reset-sim \
   measure measure-eco2-net-slack check-spares-eco2 bist-gate pinout-check
 own-checks-eco2:
 	mkdir -p $(ECO2_LAYOUT_DIR)
@@ -200,6 +200,18 @@ eco2-tolerance: $(STAMPS)/eco2_sources.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-tolerance BENCH_DIR=$(ECO2_DIR)/tolerance \
 	  BENCH_RTL="$(sort $(wildcard $(ECO2_SOURCES)/rtl/*.sv))" BENCH_SOURCES=$(ECO2_SOURCES)/tb/brookite_tb.sv \
 	  BENCH_RUNS="$(ECO2_BENCH_RUNS)"
+
+# The interface document's STREAMS_ACTIVE, read and BIST_RESULT timings, watched inside the design by
+# a probe bound into the revision's testbench over its twelve entries.
+REGISTER_TIMING_DIR := $(ECO2_DIR)/register_timing
+eco2-register-timing: $(STAMPS)/eco2_sources.done
+	@[ -n "$(strip $(ECO2_BENCH_RUNS))" ] || { echo "register timing: no bench entries in eco2/design.json"; exit 1; }
+	rm -f $(REGISTER_TIMING_DIR)/verilator_*.log
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-all BENCH_DIR=$(REGISTER_TIMING_DIR) \
+	  BENCH_RTL="$(sort $(wildcard $(ECO2_SOURCES)/rtl/*.sv))" \
+	  BENCH_SOURCES="$(ECO2_SOURCES)/tb/brookite_tb.sv tests/probe/register_timing_probe.sv" \
+	  BENCH_RUNS="$(ECO2_BENCH_RUNS)"
+	python3 tests/probe/probe_summary.py $(foreach run,$(ECO2_BENCH_RUNS),$(REGISTER_TIMING_DIR)/verilator_$(run).log)
 
 # The sign-off bench may not reach inside the design, so the SRAM control pins are watched by a bench
 # of the project's own: every pin change must fall in a time step with a rising edge of its macro's
