@@ -1,5 +1,5 @@
-Clock tolerance and reset with C16I stopped
-===========================================
+Clock tolerance, reset with C16I stopped, register timing
+=========================================================
 
 The integration notes (Clocks and reset) allow CLK and C16I each 100 ppm off nominal, and allow
 ``rst_n`` to be released with C16I stopped, as in their Bring-up. The specification (Resets,
@@ -71,11 +71,27 @@ Not run
 * The tolerance runs on releases 1.2 and 1.3, on netlists and with SDF delays.
 * SCLK off its nominal rate (the bench's SPI runs at 20 MHz).
 
-Three statements that commit 86f718f put in the documents come from reading the release 1.4 RTL
-and have no run of their own:
+Register timing
+---------------
 
-* ``STREAMS_ACTIVE`` clears within 3 CLK cycles after edge 25 (``frame_timer``, ``registers``).
-  The bench does not judge the bit in that window.
-* A read's value is taken 3 to 5 CLK cycles after edge 7 (``spi_bridge``). No run times it.
-* ``BIST_RESULT`` reads 0 while ``BIST_BUSY`` is set (``mbist``). The bench's ``bist`` run checks
-  it from the start, but not within 20 CLK cycles either side of the run's expected end.
+Three statements that commit 86f718f put in the interface document come from the release 1.4 RTL.
+``make eco2-register-timing`` checks them with a probe bound into the release 1.4 testbench over
+its twelve entries (Verilator, seed 1, nominal clocks). It ran at commit 8956f7f on the same build
+folder, 01:07 to 01:11 UTC::
+
+    register timing: PASS over 12 runs: 3 busy falls, 3 STREAMS_ACTIVE clears (worst 19.385 ns
+    after the C16I edge), 522 reads taken 30.103 to 40.000 ns after edge 7, 2 BIST_RESULT reads
+    while busy
+
+* ``STREAMS_ACTIVE``: the three last disables (in ``bist``, ``delay_edges,fpi_enable_pair`` and
+  ``enables``) each drop ``c16i_busy`` at edge 25, and the bit clears 14.8 to 19.4 ns after that
+  C16I edge, against 30 ns. No entry applies a last disable across an FPI, so the edges 9 and 17
+  of that case are not reached.
+* Reads: 3.0 to 4.0 CLK cycles after edge 7, against 3 to 5. The fifth cycle is the one that a
+  metastable first synchronizer flop can add, which RTL simulation does not show.
+* ``BIST_RESULT``: both reads taken while ``BIST_BUSY`` was set return 0.
+
+Seen to fail: ``bist`` with ``+probe_read_max_ns=35 +probe_status_ns=10`` gives 3 violations
+(reads up to 37.2 ns, the clear at 19.4 ns). With ``mbist`` changed so that an accepted start no
+longer clears the pass bits (a copy of the release 1.4 RTL in a scratch folder), ``bist`` reads
+``BIST_RESULT`` 0x00FF and 0x00F7 while busy, and the probe fails with 2 violations.
