@@ -182,8 +182,10 @@ Bit ``n`` of ``RX_ENABLE_L`` is input stream ``n``, bit ``n`` of ``RX_ENABLE_H``
 ``16 + n``, and the same for ``TX_ENABLE_L`` and ``TX_ENABLE_H``. These are the requested enables, and
 reads return them. They are applied at the next engine frame boundary (edge 7 of an input frame plus
 the strobe synchronization) and take effect at the pins from edge 23 of that frame, as the
-specification describes in its section Stream enables. Where an FPI brings a boundary within two slot
-edges of the one that applied the last change, a new request waits for the boundary after it.
+specification describes in its section Stream enables. Where an FPI brings a boundary to the first
+slot edge after the one that applied the last change (an FPI at count 8 to 15 of that frame), a new
+request waits for the boundary after it. At the second slot edge (an FPI at count 16 to 23) it is
+applied at that boundary or the next.
 
 BIT_DELAY_n (0x10 to 0x17)
 --------------------------
@@ -236,7 +238,7 @@ all of these hold:
 * no accepted ``CONN_DATA`` write is still unfinished.
 
 A frame that the free-running edge count starts, with no FPI, carries no MFI, so a pending swap waits
-for the next FPI with MFI. In release 1.3 such a frame repeated the MFI of the most recent FPI.
+for the next FPI with MFI.
 
 At that boundary ``ACTIVE_PAGE`` changes and ``SWAP_PENDING`` clears. Output frame ``F``, whose boundary
 it is, is the first that uses the new page, so the output frame starting 3 slots after that MFI is the
@@ -397,8 +399,7 @@ Pins
 * **rst_n during a memory access.** The registers on the SRAM control pins change only at CLK edges,
   so an access that they hold when ``rst_n`` falls completes whole, and a reset in a ``CONN_DATA``
   write or a fill leaves every connection word either as it was or as written. The exception of a
-  reset close to a CLK edge is given in the specification, section Resets. In release 1.3 the reset
-  cleared these registers at once.
+  reset close to a CLK edge is given in the specification, section Resets.
 * **rst_n during an SPI transfer.** A command that completes while the CLK domain is in reset is
   dropped. That domain leaves reset on the second CLK rising edge with ``rst_n`` high, so a command
   that completes while CLK is stopped after a reset is dropped as well. The master must raise
@@ -413,9 +414,9 @@ Pins
   is neither a slot edge nor a frame start, whatever the free count was. Every stream pad is off from
   that edge through edge 22 of the new count, and from edge 23 (output slot 0) the entries' OE and the
   applied enables act again. Bytes in the output frames that overlap the shortened frame are
-  unspecified, and so are the bytes that later output frames read from the shortened frame. An FPI on
-  the cadence changes nothing. In release 1.3 the output enables followed the entries through the
-  shortened frame.
+  unspecified, and so are the bytes that later output frames read from the shortened frame. An input
+  stream that the boundary of the shortened frame applies, with the FPI at count 8 to 23, has
+  unspecified bytes in the frame that the FPI starts. An FPI on the cadence changes nothing.
 * **FPI just after an enable change.** Enables latched at a boundary reach the C16I side at the FIFO
   entry of output slot 0 that the engine wrote for them, also when an FPI comes between edge 7 and
   edge 23 (see the specification, section Stream enables).

@@ -79,8 +79,7 @@ The output frame therefore starts exactly 3 slots (24 periods) after the input f
 edge count runs free with a period of 2,048. Before the first FPI after a reset its value, and so the
 place of FPO, is free. The edge that samples FPI high is edge 0, and it is never a slot edge or a frame
 start, whatever the free count was. It captures no slot, takes no entry off the FIFOs and launches no
-FPO, and the next slot edge is edge 7 (release 1.3: the FPI's edge still acted as a slot edge or a frame
-start where the free count made it one). The receive bit phase still follows the free count at that one
+FPO, and the next slot edge is edge 7. The receive bit phase still follows the free count at that one
 edge, which touches only bytes of the shortened frame.
 
 An FPI off the cadence (free count not 0 at its edge) shortens the frame that it ends. Every serializer
@@ -88,8 +87,7 @@ then loads at that FPI's edge and at the slot edges 7 and 15 with its output ena
 stream pad is off from edge 0 through edge 22 of the new count. From edge 23 (output slot 0) the
 entries' OE and the applied enables act again. Bytes in the output frames that overlap the shortened
 frame are unspecified, and so are the bytes that later output frames read from the shortened frame. An
-FPI on the cadence changes nothing. In release 1.3 the pads followed the entries' OE through a shortened
-frame.
+FPI on the cadence changes nothing.
 
 Slot edges and the strobe
 -------------------------
@@ -105,8 +103,7 @@ things at once:
 At the same edge the frame timer toggles ``slot_toggle`` and holds the slot number, the parity of the
 slot's input frame and the multiframe flag beside it. The multiframe flag is MFI at the FPI of the
 current frame. It is held only at the frame's first slot edge (edge 7, the boundary strobe) and is
-clear at every other slot edge, so a frame that the free-running count starts carries no MFI (release
-1.3: the flag of the most recent FPI was held at every slot edge).
+clear at every other slot edge, so a frame that the free-running count starts carries no MFI.
 
 The receive writer synchronizes the toggle (two flops and an edge detector) and raises the strobe 2 to
 3 CLK cycles after the edge. Because of this quantization, strobes are 47 to 50 CLK cycles apart.
@@ -188,7 +185,7 @@ the end of its CLK cycle the register file:
 
 * applies a pending connection page swap, if the strobe carries the multiframe flag (MFI with the
   FPI of input frame ``F``) and no fill or accepted connection write is unfinished (otherwise the swap
-  stays pending until it is applied or, from release 1.3 on, withdrawn by ``CONTROL.SWAP_CANCEL``)
+  stays pending until it is applied or withdrawn by ``CONTROL.SWAP_CANCEL``)
 * latches the requested stream enables into the applied enables, except while BIST runs.
 
 The output frame parity comes with the strobe (``strobe_frame`` plus one at slot 255), and the data
@@ -209,14 +206,16 @@ The enables are latched once, at the engine frame boundary, and that one copy is
 That applying edge loads the FIFO entry of output slot 0 that the engine wrote first with the new
 enables, so both sides change at the same entry. Without an FPI between, it is edge 23 of frame ``F``.
 An FPI between edge 7 and edge 23 makes it an earlier slot edge of the new count (edge 7 or 15), while
-the pads are still off after that FPI. Release 1.3 copied the vectors at the next frame start edge
-(edge 23 of whichever count ran).
+the pads are still off after that FPI.
 
 The frame timer's copy of the toggle (``toggle_seen``) comes back into ``clk`` through two flops. The
-register file latches no change at a boundary while ``enable_toggle`` and that copy differ, so a
-request waits for the next boundary. This holds only when an FPI brings a boundary within two slot
-edges of the last one, and it keeps two toggles from ever meeting in the crossing, which would leave
-the C16I side with neither change. Release 1.3 had no such hold.
+register file latches no change at a boundary while ``enable_toggle`` and that copy differ, so two
+toggles never meet in the crossing, which would leave the C16I side with neither change. A request
+can be held back only where an FPI brings a boundary within two slot edges of the last one. Where an
+FPI brings a boundary to the first slot edge after the one that applied the last change (an FPI at
+count 8 to 15 of that frame), a new request waits for the boundary after it. At the second slot edge
+(an FPI at count 16 to 23) it is applied at that boundary or the next. Both outcomes keep the two
+sides in step.
 
 A stream therefore never serializes a FIFO entry that the engine did not write for it in the current
 frame. A newly enabled output stream starts with output slot 0 of frame ``F``. A disabled one has its
@@ -225,8 +224,10 @@ gate closes one C16I period later, so no pad is left driving.
 
 An input stream applies at the same edge. Its bytes are defined from the next input frame on. A
 byte of input frame ``n`` is defined when its stream was applied at the boundaries of frames ``n - 1``
-and ``n``, and for slot 255 also at the boundary of frame ``n + 1``, whose strobe writes that slot. A
-channel sourced from a byte that is not defined carries an unspecified byte with its entry's OE.
+and ``n``, and where an FPI came at count 8 to 23 of frame ``n - 1``, also at the boundary of frame
+``n - 2``. A byte of slot 255 also needs the stream applied at the boundary of frame ``n + 1``, whose
+strobe writes that slot. A channel sourced from a byte that is not defined carries an unspecified
+byte with its entry's OE.
 
 Transmit FIFOs
 --------------
@@ -532,11 +533,10 @@ In each SRAM wrapper the registers that drive the macro's control pins (MEN, WEN
 port B's MEN and BIST_EN on a data bank) and the enables of the wrapper's port clock gates have no
 asynchronous reset. The port gates are open while ``rst_n_clk`` is low and every request is 0 in reset,
 so these registers clear on the CLK edges of the reset. They change only at clock edges, so an access
-that they hold when ``rst_n`` falls completes whole. In release 1.3 the reset cleared them at once,
-between clock edges. The read-lane registers of the single-port wrapper keep their asynchronous reset.
-The reset term opens a port gate as the reset asserts, between clock edges, but only on a port that
-is idle, since a busy port's gate is already open. A clipped clock pulse can then reach the macro
-with MEN low, which starts no access.
+that they hold when ``rst_n`` falls completes whole. The read-lane registers of the single-port
+wrapper keep their asynchronous reset. The reset term opens a port gate as the reset asserts, between
+clock edges, but only on a port that is idle, since a busy port's gate is already open. A clipped
+clock pulse can then reach the macro with MEN low, which starts no access.
 
 The request logic in front of these registers is still reset asynchronously. A reset that falls within
 the skew of the reset network around a CLK edge can therefore change a request while a pin register
@@ -922,8 +922,8 @@ release 1.2 stay as they are, so the new logic is made from the spare cells.
 Release 1.4 is a second metal-only revision, made on the release 1.3 layout, and its ``ID`` reads
 0x7512 (release 1.3: 0x7511). It changes the frame pulse and multiframe handling, the point at which
 the C16I side applies enables, the output enables after a shortened frame and the reset of the SRAM
-control pin registers. Each is given in its own section above, with the release 1.3 behaviour beside
-it.
+control pin registers. The sections above describe release 1.4, and the Brookite-TSI integration
+notes, section Revision 1.4, list the differences from release 1.3 that a line card sees.
 
 Logic
 -----
