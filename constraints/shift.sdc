@@ -80,9 +80,11 @@ foreach clock {clk c16i sclk} {
 # With scan_en high every scan flop captures its scan input, so nothing that arrives at a
 # functional data pin is captured during shift. The kit's scan flops check hold at D whatever
 # the scan enable, and between the three clock trees those checks would be false misses.
-# Paths from the ports keep their hold check. make measure-shift-false-paths proves that the
-# case analysis holds SCE at 1 on every scan flop and clock gate, for this and the next exception.
-set functional_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "direction == input && name == D"]
+# Paths from the ports keep their hold check. The spare flops (spare_*) are left out because
+# their SCE is tied low, so a spare flop that a layout revision connects loads D in shift and
+# its hold must be met. make measure-shift-false-paths proves that the case analysis holds SCE
+# at 1 on every flop and clock gate that this and the next exception name.
+set functional_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf* && full_name !~ spare_*"] -filter "direction == input && name == D"]
 set_false_path -hold -from [all_registers] -to $functional_data_pins
 
 # CLOCK GATE ENABLES

@@ -78,6 +78,7 @@ measure-current-density:
 
 # SHIFT FALSE PATHS
 # The hold false paths of the shift constraints, proved by the case analysis of shift mode.
+# A spare flop with a live clock must be left out of them.
 measure-shift-false-paths:
 	@mkdir -p $(MEASURE_DIR); status=0; \
 	$(call measure_run,shift_false_paths,$(MEASURE_DIR)/shift_false_paths.log,\
