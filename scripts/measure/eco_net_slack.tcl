@@ -49,9 +49,9 @@ proc worst_slack {net kind} {
 set mode [setting MEASURE_MODE]
 set corner [setting MEASURE_CORNER]
 
-# In scan shift, scan_en selects every scan flop's scan input, and the shift constraints declare
-# the hold paths into the data inputs false, which make measure-shift-false-paths proves. A net
-# whose every endpoint is such a data input therefore has no hold path in that mode.
+# In scan shift, scan_en selects every chained scan flop's scan input, and the shift constraints
+# declare the hold paths into their data inputs false, which make measure-shift-false-paths proves.
+# A net whose every endpoint is such a data input therefore has no hold path in that mode.
 set scan_modes [expr {[info exists ::env(MEASURE_SCAN_MODES)] ? $::env(MEASURE_SCAN_MODES) : ""}]
 
 # LOAD
@@ -76,6 +76,9 @@ if {![llength $names]} { fail "no net listed in $::env(MEASURE_ECO_NETS)" }
 # SLACK THROUGH EACH NET
 set failed 0
 set untimed 0
+set unloaded 0
+set constant 0
+set clock_nets 0
 set worst_setup ""
 set worst_hold ""
 foreach name $names {
@@ -105,6 +108,31 @@ foreach name $names {
     }
   }
   if {$setup eq "" || $hold eq ""} {
+    # A net that drives nothing, or that holds a constant, has no path to time.
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set values [lsort -unique [lmap pin $drivers {sta::pin_sim_logic_value $pin}]]
+    if {![llength $loads] && ![llength [get_ports -quiet -of_objects $net]]} {
+      puts "eco_net_slack: $mode $corner $name has no load"
+      incr unloaded
+      continue
+    }
+    if {[llength $drivers] == 1 && $values in {0 1}} {
+      puts "eco_net_slack: $mode $corner $name holds the constant $values"
+      incr constant
+      continue
+    }
+    set clocks [get_property -quiet [lindex $drivers 0] clocks]
+    if {[llength $drivers] == 1 && [llength $clocks]} {
+      puts "eco_net_slack: $mode $corner $name carries the clock [get_full_name [lindex $clocks 0]], timed by the clock checks"
+      incr clock_nets
+      continue
+    }
+    if {![llength [net_endpoints [[ord::get_db_block] findNet [get_full_name $net]]]]} {
+      puts "eco_net_slack: $mode $corner $name reaches no register, macro or port"
+      incr unloaded
+      continue
+    }
     puts "eco_net_slack: $mode $corner $name has no timed path"
     incr failed
     continue
@@ -120,7 +148,7 @@ if {$failed} {
   puts "eco_net_slack: $mode $corner FAIL $failed of [llength $names] nets"
   exit 1
 }
-puts [format "eco_net_slack: %s %s PASS %d nets (%d with hold untimed at scan flop data inputs), worst setup %s, worst hold %s" \
-  $mode $corner [llength $names] $untimed \
+puts [format "eco_net_slack: %s %s PASS %d nets (%d with hold untimed at scan flop data inputs, %d without load or endpoint, %d constant, %d clock), worst setup %s, worst hold %s" \
+  $mode $corner [llength $names] $untimed $unloaded $constant $clock_nets \
   [expr {$worst_setup eq "" ? "untimed" : [format "%.3f ns" $worst_setup]}] \
   [expr {$worst_hold eq "" ? "untimed" : [format "%.3f ns" $worst_hold]}]]

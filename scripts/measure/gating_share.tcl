@@ -81,6 +81,27 @@ proc measure {} {
 
   # CLOCK SOURCES
   set ::seen {}
+
+  # A spare flop that a revision wired into the design counts like any other flop. An unused one
+  # has its clock tied low and is left out.
+  set tied 0
+  set wired 0
+  set loose 0
+  foreach cell $spares {
+    set source [clock_source [get_pins -of_objects $cell -filter "is_register_clock == 1"]]
+    if {[string match "sg13g2_tielo spare_*" $source]} {
+      incr tied
+    } elseif {$source eq "gated" || [string match "sg13g2_IOPadIn *" $source]} {
+      puts "gating_share: spare flop [get_full_name $cell] is in use, clock [expr {$source eq "gated" ? "gated" : "from $source"}]"
+      lappend flops $cell
+      incr wired
+    } else {
+      puts "gating_share: spare flop [get_full_name $cell] takes its clock from $source"
+      incr loose
+    }
+  }
+  puts "gating_share: [llength $spares] spare flops, $wired in use and counted, clock tied low on $tied"
+
   set gated 0
   set ungated {}
   foreach cell $flops {
@@ -94,18 +115,6 @@ proc measure {} {
     }
   }
 
-  # SPARE FLOPS
-  set tied 0
-  foreach cell $spares {
-    set source [clock_source [get_pins -of_objects $cell -filter "is_register_clock == 1"]]
-    if {[string match "sg13g2_tielo spare_*" $source]} {
-      incr tied
-    } else {
-      puts "gating_share: spare flop [get_full_name $cell] takes its clock from $source"
-    }
-  }
-  puts "gating_share: [llength $spares] spare flops left out, clock tied low on $tied"
-
   # UNGATED BY MODULE
   dict for {module entries} [lsort -dictionary -stride 2 -index 0 $ungated] {
     puts "gating_share: ungated [llength $entries] in $module"
@@ -117,7 +126,7 @@ proc measure {} {
   # VERDICT
   set total [llength $flops]
   set share [expr {100.0 * $gated / $total}]
-  set verdict [expr {$share >= $::share_limit && $tied == [llength $spares] ? "PASS" : "FAIL"}]
+  set verdict [expr {$share >= $::share_limit && $loose == 0 ? "PASS" : "FAIL"}]
   puts [format "gating_share: %d of %d flip-flops behind a clock gate, %.1f%% (limit %.0f%%)" \
     $gated $total $share $::share_limit]
   puts "gating_share: $verdict"
