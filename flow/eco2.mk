@@ -215,7 +215,8 @@ eco2-register-timing: $(STAMPS)/eco2_sources.done
 
 # The sign-off bench may not reach inside the design, so the SRAM control pins are watched by a bench
 # of the project's own: every pin change must fall in a time step with a rising edge of its macro's
-# clock, also when rst_n falls in a write, and every connection word must stay whole.
+# clock, also when rst_n falls in a write, and every connection word must stay whole. It also lets the
+# reset reach one request flop of the register file 0.3 ns after the others, which release 1.4 fails.
 SRAM_PINS_RTL ?= $(sort $(wildcard $(ECO2_SOURCES)/rtl/*.sv))
 sram-pins-check: $(STAMPS)/eco2_sources.done
 	mkdir -p $(CHECKS_DIR)

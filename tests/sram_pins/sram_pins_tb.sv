@@ -10,6 +10,8 @@ module sram_pins_tb;
   localparam int FRAME_EDGES = 2048;
   localparam int FILL_WORDS = 2048;
   localparam int OFFSETS = 12;
+  localparam int FILL_STOP = 509;           // words of the fill written when rst_n falls
+  localparam realtime SKEW = 0.3;
 
   localparam logic [6:0] REG_CONTROL = 7'h01;
   localparam logic [6:0] REG_RX_ENABLE_L = 7'h08;
@@ -22,6 +24,10 @@ module sram_pins_tb;
   localparam logic [6:0] REG_FILL_MODE = 7'h23;
   localparam logic [15:0] CONTROL_SWAP = 16'h0001;
   localparam logic [15:0] CONTROL_FILL_START = 16'h0004;
+
+  localparam int HOLD_FILL_BUSY = 1;
+  localparam int HOLD_ACTIVE_PAGE = 2;
+  localparam int HOLD_REGISTER_WRITE = 4;
 
   // PINS
 
@@ -85,6 +91,8 @@ module sram_pins_tb;
   int    words_checked;
   int    resets;
   int    write_hits;                      // resets with a write held on the macro pins
+  int    skewed_runs;
+  int    skewed_written;
 
   function automatic void fail(string text);
     if (first_fault == "")
@@ -225,6 +233,48 @@ module sram_pins_tb;
     return word === wanted;
   endfunction
 
+  // Page 0 word that the interrupted fill or CONN_DATA write may leave instead of the old one
+  logic [63:0] allowed_word [2][1024];
+  bit          allowed [2][1024];
+
+  // A fill that left some page 0 word as it was could hide a lost or torn write
+  function automatic bit fill_changes_page_zero(logic [15:0] candidate);
+    for (int macro = 0; macro < 2; macro++)
+      for (int address = 0; address < 1024; address++)
+        if (fill_word(candidate, 2'b11, macro, address) === saved_word[macro][address])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Page 1 was active before the reset, so none of its words may change
+  function automatic void check_skewed_words(string name, output int written, output int untouched);
+    logic [63:0] word;
+    logic [63:0] old_word;
+    written = 0;
+    untouched = 0;
+    for (int macro = 0; macro < 4; macro++)
+      for (int address = 0; address < 1024; address++) begin
+        word = connection_word(macro, address);
+        old_word = saved_word[macro][address];
+        words_checked++;
+        if (word === old_word) begin
+          untouched += macro >= 2;
+          continue;
+        end
+        if (macro >= 2)
+          fail($sformatf("%s: connection macro %0d word %0d of page 1, active before the reset, is %h (before %h)",
+                         name, macro, address, word, old_word));
+        else if (!allowed[macro][address])
+          fail($sformatf("%s: connection macro %0d word %0d is %h (before %h, no write was due to it)", name, macro,
+                         address, word, old_word));
+        else if (word !== allowed_word[macro][address])
+          fail($sformatf("%s: connection macro %0d word %0d is %h, neither before (%h) nor written (%h)", name,
+                         macro, address, word, old_word, allowed_word[macro][address]));
+        else
+          written++;
+      end
+  endfunction
+
   // SPI
 
   int sclk_rises;
@@ -264,6 +314,153 @@ module sram_pins_tb;
     #(RESET_LENGTH);
     rst_n = 1'b1;
     resets++;
+  endtask
+
+  // SKEWED RESET
+
+  logic held_fill_busy;
+  logic held_active_page;
+  logic held_register_write;
+
+  // The flops in `flops` keep their value for SKEW after their own reset net falls, then clear.
+  // The net is watched rather than the pin, so the skew also lands right where the domain reset
+  // falls after a CLK edge. register_write comes from the SPI bridge, on the same domain reset.
+  task automatic skew_reset(int flops);
+    @(negedge dut.u_core.u_registers.rst_n);
+    held_fill_busy = dut.u_core.u_registers.fill_busy;
+    held_active_page = dut.u_core.u_registers.active_page;
+    held_register_write = dut.u_core.u_registers.register_write;
+    if (flops & HOLD_FILL_BUSY)
+      force dut.u_core.u_registers.fill_busy = held_fill_busy;
+    if (flops & HOLD_ACTIVE_PAGE)
+      force dut.u_core.u_registers.active_page = held_active_page;
+    if (flops & HOLD_REGISTER_WRITE)
+      force dut.u_core.u_registers.register_write = held_register_write;
+
+    // A released variable keeps the forced value until its flop next loads, so the flops are
+    // forced clear and let go only when the reset ends
+    #(SKEW);
+    if (flops & HOLD_FILL_BUSY)
+      force dut.u_core.u_registers.fill_busy = 1'b0;
+    if (flops & HOLD_ACTIVE_PAGE)
+      force dut.u_core.u_registers.active_page = 1'b0;
+    if (flops & HOLD_REGISTER_WRITE)
+      force dut.u_core.u_registers.register_write = 1'b0;
+
+    @(posedge dut.u_core.u_registers.rst_n);
+    if (flops & HOLD_FILL_BUSY)
+      release dut.u_core.u_registers.fill_busy;
+    if (flops & HOLD_ACTIVE_PAGE)
+      release dut.u_core.u_registers.active_page;
+    if (flops & HOLD_REGISTER_WRITE)
+      release dut.u_core.u_registers.register_write;
+  endtask
+
+  // Called at a falling CLK edge, rst_n falls `lead` before the next rising one
+  task automatic reset_before_edge(int flops, realtime lead);
+    fork
+      if (flops != 0)
+        skew_reset(flops);
+    join_none
+    #(CLK_HALF - lead);
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    resets++;
+  endtask
+
+  task automatic swap_to_page_one();
+    spi_write(REG_CONTROL, CONTROL_SWAP);
+    for (int edge_count = 0; edge_count < 2 * FRAME_EDGES && dut.u_core.u_registers.active_page !== 1'b1;
+         edge_count++)
+      @(negedge c16i);
+    if (dut.u_core.u_registers.active_page !== 1'b1)
+      fail("swap to page 1 not applied within two frames");
+  endtask
+
+  // Reset in a fill of page 0, with page 1 active
+  task automatic skewed_fill_run(string name, int flops, realtime lead);
+    logic [15:0] fill_data;
+    int written;
+    int untouched;
+    swap_to_page_one();
+    save_words();
+    do
+      fill_data = 16'($urandom);
+    while (!fill_changes_page_zero(fill_data));
+    for (int macro = 0; macro < 2; macro++)
+      for (int address = 0; address < 1024; address++) begin
+        allowed[macro][address] = 1'b1;
+        allowed_word[macro][address] = fill_word(fill_data, 2'b11, macro, address);
+      end
+
+    spi_write(REG_FILL_DATA, fill_data);
+    spi_write(REG_FILL_MODE, 16'h0003);
+    spi_write(REG_CONTROL, CONTROL_FILL_START);
+    for (int cycle = 0; cycle < 2 * FILL_WORDS && dut.u_core.u_registers.fill_count != 11'(FILL_STOP); cycle++)
+      @(negedge clk);
+    if (dut.u_core.u_registers.fill_count != 11'(FILL_STOP))
+      fail($sformatf("%s: fill did not reach word %0d", name, FILL_STOP));
+    reset_before_edge(flops, lead);
+    #(2000.0);
+    enable_streams();
+
+    if ((flops & HOLD_FILL_BUSY) && held_fill_busy !== 1'b1)
+      fail($sformatf("%s: fill_busy already clear when its reset net fell", name));
+    if ((flops & HOLD_ACTIVE_PAGE) && held_active_page !== 1'b1)
+      fail($sformatf("%s: active_page already clear when its reset net fell", name));
+    check_skewed_words(name, written, untouched);
+    $display("skewed reset, %s: %0d of %0d fill words written, %0d of %0d page 1 words untouched", name,
+             written, FILL_WORDS, untouched, FILL_WORDS);
+    if (written == 0 || written == FILL_WORDS)
+      fail($sformatf("%s: reset missed the fill", name));
+    skewed_runs++;
+    skewed_written += written;
+  endtask
+
+  // Reset in a CONN_DATA write to page 0, with page 1 active, at the edge that takes the write
+  task automatic skewed_conn_data_run(string name, int flops, realtime lead);
+    int stream;
+    int slot;
+    int macro;
+    int address;
+    logic [15:0] value;
+    int written;
+    int untouched;
+    swap_to_page_one();
+    save_words();
+    allowed = '{default: '0};
+    stream = $urandom_range(0, 31);
+    slot = $urandom_range(0, SLOTS - 1);
+    macro = slot / 128;
+    address = 8 * (slot % 128) + stream / 4;
+
+    // Differs from the old entry and from entry 0 of slot 0 on page 1, where a torn write would go
+    do
+      value = 16'($urandom);
+    while (value === saved_word[macro][address][16 * (stream % 4) +: 16] || value === saved_word[2][0][15:0]);
+    allowed[macro][address] = 1'b1;
+    allowed_word[macro][address] = saved_word[macro][address];
+    allowed_word[macro][address][16 * (stream % 4) +: 16] = value;
+
+    spi_write(REG_CONN_ADDR, 16'(stream * SLOTS + slot));
+    fork
+      spi_write(REG_CONN_DATA, value);
+      begin
+        wait (dut.u_core.u_registers.register_write === 1'b1
+              && dut.u_core.u_registers.register_address === REG_CONN_DATA);
+        @(negedge clk);
+        reset_before_edge(flops, lead);
+      end
+    join
+    #(2000.0);
+    enable_streams();
+
+    check_skewed_words(name, written, untouched);
+    $display("skewed reset, %s: entry %0d of slot %0d %s, %0d of %0d page 1 words untouched", name, stream, slot,
+             written != 0 ? "written" : "kept", untouched, FILL_WORDS);
+    skewed_runs++;
+    skewed_written += written;
   endtask
 
   // SEQUENCE
@@ -355,9 +552,16 @@ module sram_pins_tb;
     wait (c16i_count % FRAME_EDGES == 100);
     wait (c16i_count % FRAME_EDGES == 1000);
 
+    // reset reaching a request flop late, and its controls
+    skewed_fill_run("no skew", 0, 0.1);
+    skewed_fill_run("fill_busy late, rst_n 0.4 ns ahead", HOLD_FILL_BUSY, 0.4);
+    skewed_fill_run("fill_busy late", HOLD_FILL_BUSY, 0.1);
+    skewed_fill_run("fill_busy and active_page late", HOLD_FILL_BUSY | HOLD_ACTIVE_PAGE, 0.1);
+    skewed_conn_data_run("register_write late in CONN_DATA", HOLD_REGISTER_WRITE, 0.1);
+
     if (first_fault == "")
-      $display("sram pins: PASS, %0d connection and %0d data bank control pin changes, %0d resets (%0d in a write cycle), %0d words checked",
-               connection_changes, bank_changes, resets, write_hits, words_checked);
+      $display("sram pins: PASS, %0d connection and %0d data bank control pin changes, %0d resets (%0d in a write cycle, %0d skewed with %0d words written), %0d words checked",
+               connection_changes, bank_changes, resets, write_hits, skewed_runs, skewed_written, words_checked);
     else
       $display("sram pins: FAIL, %s", first_fault);
     $finish;
