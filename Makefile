@@ -26,6 +26,7 @@ include flow/handoff.mk
 include scripts/pinout.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include tests/eco.mk
 
 # INPUTS BY STAGE
@@ -251,21 +252,21 @@ signoff-bench:
 
 test: model-test pointer-test signoff-bench
 
-ci: test eco2-model-test eco2-test place equivalence-check early
+ci: test eco3-model-test eco3-test place equivalence-check early
 
 # SIGN-OFF
 
 # The sign-off command first, then the project's own checks of what it does not measure, for the
-# release 1.2 layout, its metal-only revision (release 1.3) and the revision of that (release 1.4).
-# The own checks run on past a failing one, so that a listed miss hides none of the others. The
-# earlier releases' figures stay the record of their layouts, so their runs are held to them and
-# SIGNOFF_FLAGS (such as --record) go to the newest revision.
+# release 1.2 layout and its three metal-only revisions (releases 1.3, 1.4 and 1.5). The own checks
+# run on past a failing one, so that a listed miss hides none of the others. The earlier releases'
+# figures stay the record of their layouts, so their runs are held to them and SIGNOFF_FLAGS (such
+# as --record) go to the newest revision.
 .PHONY: signoff signoff-releases own-checks
 SIGNOFF_FLAGS ?=
 signoff: $(STAMPS)/finish.done
 	status=0; \
 	$(MAKE) --no-print-directory signoff-releases || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco3 || status=1; \
 	exit $$status
 
 signoff-releases: $(STAMPS)/finish.done
@@ -273,6 +274,7 @@ signoff-releases: $(STAMPS)/finish.done
 	signoff run signoff/brookite.toml -j 4 || status=1; \
 	$(MAKE) -k --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 SIGNOFF_FLAGS= || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 SIGNOFF_FLAGS= || status=1; \
 	exit $$status
 
 own-checks: scan-shift reset-sim measure check-spares

@@ -390,8 +390,13 @@ foreach entry $rewires {
       $net setDoNotTouch 0
     }
   }
+  # A spare that an earlier revision wired keeps its dont_touch, so it is lifted for the edit.
+  set inst [$iterm getInst]
+  set inst_mark [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $new_net
+  $inst setDoNotTouch $inst_mark
 }
 if {[info exists touched_marks]} {
   dict for {net_name mark} $touched_marks {

@@ -403,6 +403,44 @@ def touched_nets(patched, patch, layout_netlist):
     return nets
 
 
+def prior_layout_names(arguments, base_netlist, revised_netlist, layout_netlist, plan_text):
+    """Names in the layout for registers that an earlier revision made from spare flops, and for
+    registers whose synthesized name differs from the layout's only in the cell suffix."""
+    with open(arguments.prior_patch) as handle:
+        prior_registers = json.load(handle)["registers"]
+    spares = {}
+    with open(arguments.prior_spares) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 8 and fields[0].startswith("spare_"):
+                spares[fields[7]] = fields[0]
+    names = {}
+    for cell, register in prior_registers.items():
+        if cell not in spares:
+            raise PlanError(f"earlier revision flop {cell} has no spare in {arguments.prior_spares}")
+        names[register.split("$_")[0]] = spares[cell]
+    layout_registers = defaultdict(list)
+    layout_all = set()
+    for name, _, _ in layout_netlist.instances:
+        layout_all.add(name)
+        if "$_" in name and "DFF" in name:
+            layout_registers[name.split("$_")[0]].append(name)
+    new_registers = {cell["register"] for cell in plan_text["cells"] if cell["master"] == SPARE_FLOP}
+    renames = {}
+    for netlist in (base_netlist, revised_netlist):
+        for name, _, _ in netlist.instances:
+            if "$_" not in name or "DFF" not in name or name in layout_all or name in new_registers:
+                continue
+            stem = name.split("$_")[0]
+            if stem in names:
+                renames[name] = names[stem]
+            elif len(layout_registers.get(stem, [])) == 1:
+                renames[name] = layout_registers[stem][0]
+            else:
+                raise PlanError(f"register {name} has {len(layout_registers.get(stem, []))} namesakes in the layout")
+    return renames
+
+
 def plan(arguments):
     started = time.time()
     work = arguments.work
@@ -415,13 +453,18 @@ def plan(arguments):
     base_netlist = derive.Netlist(arguments.release)
     revised_netlist = derive.Netlist(arguments.revised)
     layout_netlist = derive.Netlist(arguments.layout)
+    if arguments.prior_patch:
+        layout_names = prior_layout_names(arguments, base_netlist, revised_netlist, layout_netlist, plan_text)
+        base_netlist = rename_registers(base_netlist, layout_names)
+        revised_netlist = rename_registers(revised_netlist, layout_names)
+        log(f"{len(layout_names)} registers take their names in the layout")
 
     # Registers that lost their reset keep their names in the layout, and new registers are
     # named after the patch flops that make them.
     base_names = {name for name, _, _ in base_netlist.instances}
     renames = {}
     for name, master, _ in revised_netlist.instances:
-        if name in base_names or "$_DFF" not in name:
+        if name in base_names or not re.search(r"\$_S?DFF", name):
             continue
         kept = re.sub(r"\$_DFF(E?)_P_$", r"$_DFF\1_PP0_", name)
         kept_enable = re.sub(r"\$_DFFE_PP_$", r"$_DFFE_PP0P_", name)
@@ -430,7 +473,7 @@ def plan(arguments):
                 renames[name] = candidate
     new_registers = {cell["register"]: cell["name"] for cell in plan_text["cells"] if cell["master"] == SPARE_FLOP}
     for name, _, _ in revised_netlist.instances:
-        if "$_DFF" in name and name not in base_names and name not in renames:
+        if re.search(r"\$_S?DFF", name) and name not in base_names and name not in renames:
             if name not in new_registers:
                 raise PlanError(f"revised register {name} is neither in the release nor made by the plan")
             renames[name] = new_registers[name]
@@ -537,6 +580,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--box-liberty", action="append", default=[])
     parser.add_argument("--work", required=True)
+    parser.add_argument("--prior-patch", help="patch.json of the revision that made the layout")
+    parser.add_argument("--prior-spares", help="spare use report of the revision that made the layout")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
