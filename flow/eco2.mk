@@ -220,6 +220,6 @@ eco2-register-timing: $(STAMPS)/eco2_sources.done
 SRAM_PINS_RTL ?= $(sort $(wildcard $(ECO2_SOURCES)/rtl/*.sv))
 sram-pins-check: $(STAMPS)/eco2_sources.done
 	mkdir -p $(CHECKS_DIR)
-	status=0; $(SIMULATE) --top sram_pins_tb tests/sram_pins/sram_pins_tb.sv $(SRAM_PINS_RTL) \
+	status=0; $(SIMULATE) --top sram_pins_tb $(SRAM_PINS_DEFINES) tests/sram_pins/sram_pins_tb.sv $(SRAM_PINS_RTL) \
 	  > $(CHECKS_DIR)/sram_pins.log 2>&1 || status=$$?; \
 	$(call simulation_result,$(CHECKS_DIR)/sram_pins.log,sram pins)

@@ -22,7 +22,7 @@ ECO3_NETS := $(ECO3_LAYOUT_DIR)/eco_nets.txt
 
 .PHONY: eco3-sources eco3-synth eco3-plan eco3-layout eco3-final eco3-masks eco3-rerouted signoff-eco3 \
   own-checks-eco3 check-spares-eco3 eco3-test eco3-model-test eco3-tolerance eco3-register-timing eco3-sram-pins \
-  measure-eco3-net-slack
+  eco3-request-reset measure-eco3-request-timing measure-eco3-net-slack
 
 # SOURCES AND SYNTHESIS
 
@@ -163,6 +163,7 @@ check-spares-eco3:
 
 # The project's own checks on the revision's layout, with release 1.4's power beside it
 ECO3_OWN_CHECKS := eco3-masks eco3-rerouted eco3-model-test eco3-tolerance eco3-register-timing eco3-mutants eco3-sram-pins \
+  eco3-request-reset measure-eco3-request-timing \
   scan-shift reset-sim measure measure-eco3-net-slack check-spares-eco3 bist-gate pinout-check
 own-checks-eco3:
 	mkdir -p $(ECO3_LAYOUT_DIR)
@@ -177,6 +178,25 @@ own-checks-eco3:
 	  MEASURE_POWER_BEFORE="build/measure/eco2/power build/signoff/$(ECO2_NAME)/layout/final.v build/signoff/$(ECO2_NAME)/parasitics" \
 	  BIST_DIR=build/bist/eco3 BIST_NETLIST=$(ECO3_RESULTS)/6_final.v BIST_LAYOUT_DB=$(ECO3_RESULTS)/6_final.odb \
 	  BIST_ID=29971 ECO_PINOUT_DEF=$(ECO3_DEF)
+
+# Every flop that decides a connection memory write clears from the request reset, in the revised
+# synthesis and in the layout
+eco3-request-reset: $(STAMPS)/eco3_final.done
+	python3 scripts/measure/request_reset.py --netlist $(ECO3_SYNTH_DIR)/brookite.v
+	python3 scripts/measure/request_reset.py --netlist $(ECO3_RESULTS)/6_final.v
+
+# The clear that the request reset flop launches, through the request flops' RESET_B to Q arcs to the
+# connection macros' pin registers, timed at the three corners of func mode with sign-off's parasitics
+ECO3_REQUEST_FLOP = $(shell awk '$$8 == "rs_request" {print $$1}' $(ECO3_SPARES_USED) 2>/dev/null)
+measure-eco3-request-timing:
+	@[ -n "$(ECO3_REQUEST_FLOP)" ] || { echo "request_reset_timing: FAIL no rs_request in $(ECO3_SPARES_USED)"; exit 1; }
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	$(foreach corner,$(MEASURE_CORNERS),$(call measure_run,request_reset_timing,$(MEASURE_DIR)/request_reset_timing.$(corner).log,\
+		MEASURE_MODE=func MEASURE_CORNER=$(corner) MEASURE_DB=$(MEASURE_DB) MEASURE_SPEF=$(MEASURE_PARASITICS)/$(corner).spef \
+		MEASURE_SDC=$(MEASURE_CONSTRAINTS)/func.sdc MEASURE_LIBS="$(call measure_libs,$(corner))" \
+		MEASURE_REQUEST_FLOP=$(ECO3_REQUEST_FLOP) \
+		$(MEASURE_OPENROAD) -exit -no_init -no_splash scripts/measure/request_reset_timing.tcl)) \
+	exit $$status
 
 measure-eco3-net-slack:
 	$(MAKE) --no-print-directory measure-eco-net-slack ECO_NETS=$(ECO3_NETS)
@@ -193,6 +213,7 @@ eco3-test: $(STAMPS)/eco3_sources.done
 # Every fault put into the revision's new logic must be caught by the revision's testbench runs.
 eco3-mutants: $(STAMPS)/eco3_sources.done
 	python3 tests/eco3_mutants.py --sources $(ECO3_SOURCES) --work $(ECO3_DIR)/mutants \
+	  --sram-pins-defines "$(ECO3_SRAM_PINS_DEFINES)" \
 	  --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))"
 
 # The revision's bench entries, as the sign-off configuration lists them, at both ends of the clock
@@ -216,7 +237,9 @@ eco3-register-timing: $(STAMPS)/eco3_sources.done
 	  BENCH_RUNS="$(ECO3_BENCH_RUNS)"
 	python3 tests/probe/probe_summary.py $(foreach run,$(ECO3_BENCH_RUNS),$(ECO3_REGISTER_TIMING_DIR)/verilator_$(run).log)
 
-# The SRAM control pin bench of sram-pins-check, on the revision's RTL
+# The SRAM control pin bench of sram-pins-check, on the revision's RTL, where the write request flops
+# are reset by the register file's rst_n_request
+ECO3_SRAM_PINS_DEFINES := +define+REQUEST_RESET=dut.u_core.u_registers.rst_n_request
 eco3-sram-pins: $(STAMPS)/eco3_sources.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-pins-check \
-	  SRAM_PINS_RTL="$(sort $(wildcard $(ECO3_SOURCES)/rtl/*.sv))"
+	  SRAM_PINS_RTL="$(sort $(wildcard $(ECO3_SOURCES)/rtl/*.sv))" SRAM_PINS_DEFINES="$(ECO3_SRAM_PINS_DEFINES)"

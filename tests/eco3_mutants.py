@@ -19,8 +19,14 @@ class SiteMissing(Exception):
 
 # Each fault is one edit of a line that appears exactly once in one RTL file of the revision.
 MUTANTS = {
-    'reset_at_once': ('registers.sv', 'assign rst_n = rst_n_domain;', 'assign rst_n = rst_n_async;'),
-    'domain_reset_never': ('registers.sv', 'rst_n_domain <= rst_n_async;', "rst_n_domain <= 1'b1;"),
+    'request_reset_never': ('registers.sv', 'rst_n_request <= rst_n;', "rst_n_request <= 1'b1;"),
+    'fill_on_domain_reset': ('registers.sv',
+                             'always_ff @(posedge file_clk or negedge rst_n_request) begin\n'
+                             '    if (!rst_n_request) begin\n      fill_busy',
+                             'always_ff @(posedge file_clk or negedge rst_n) begin\n'
+                             '    if (!rst_n) begin\n      fill_busy'),
+    'bridge_write_on_domain_reset': ('spi_bridge.sv', 'negedge rst_n_request) begin\n    if (!rst_n_request)\n',
+                                     'negedge rst_n) begin\n    if (!rst_n)\n'),
     'file_clock_ignores_reset': ('registers.sv', ' | seen_changing | reset_changing),', ' | seen_changing),'),
     'file_clock_ignores_copy': ('registers.sv', ' | seen_changing | reset_changing),', ' | reset_changing),'),
     'no_hold_of_next_change': ('registers.sv', ' & (enable_toggle == enable_seen_sync);', ';'),
@@ -66,8 +72,16 @@ def check(options, name, rtl_dir):
     if not run(make + ['bench-build'] + common, RUN_SECONDS):
         return ['build']
     failed = []
-    steps = [(entry, make + ['mutant-bench', f'TEST={entry}'] + common) for entry in BENCH_RUNS]
+    # The write request's reset is checked on the synthesized netlist first, since a flop put back on
+    # the asynchronous reset behaves alike in a simulation without skew.
+    synthesis = work / 'synth'
+    steps = [('request_reset', ['bash', '-c', f'{shlex.join(make)} eco-synthesize SYNTH_DIR={synthesis} '
+                                             f'ECO_SOURCES={work} > {work}/synth.log 2>&1 && python3 '
+                                             f'scripts/measure/request_reset.py --netlist {synthesis}/brookite.v '
+                                             f'> {work}/request_reset.log 2>&1'])]
+    steps += [(entry, make + ['mutant-bench', f'TEST={entry}'] + common) for entry in BENCH_RUNS]
     steps.append(('sram_pins', make + ['sram-pins-check', f'SRAM_PINS_RTL={" ".join(sources)}', f'CHECKS_DIR={work}',
+                                      f'SRAM_PINS_DEFINES={options.sram_pins_defines}',
                                       f'SIMULATOR_THREADS={options.threads}']))
     steps.append(('reset_sim', make + ['reset-sim-rtl', f'RESET_RTL={" ".join(sources)}', f'CHECKS_DIR={work}',
                                       'RESET_CASES=running', f'SIMULATOR_THREADS={options.threads}']))
@@ -84,9 +98,10 @@ def main():
     parser.add_argument('--sources', type=pathlib.Path, required=True, help='patched copies (rtl, tb)')
     parser.add_argument('--work', type=pathlib.Path, required=True)
     parser.add_argument('--make', default='make --no-print-directory')
-    parser.add_argument('--jobs', type=int, default=3)
+    parser.add_argument('--jobs', type=int, default=2)
     parser.add_argument('--threads', type=int, default=2, help='threads of each job')
     parser.add_argument('--only', nargs='*', default=None, help='mutant names')
+    parser.add_argument('--sram-pins-defines', default='', help='defines of the SRAM control pin bench')
     options = parser.parse_args()
 
     names = options.only if options.only is not None else list(MUTANTS)

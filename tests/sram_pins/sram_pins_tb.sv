@@ -323,10 +323,15 @@ module sram_pins_tb;
   logic held_register_write;
 
   // The flops in `flops` keep their value for SKEW after their own reset net falls, then clear.
-  // The net is watched rather than the pin, so the skew also lands right where the domain reset
-  // falls after a CLK edge. register_write comes from the SPI bridge, on the same domain reset.
+  // The net is watched rather than the pin, so the skew also lands right where that reset falls
+  // after a CLK edge. REQUEST_RESET names the net that resets the write request flops, register_write
+  // of the SPI bridge among them, where it is not the register file's rst_n.
+`ifndef REQUEST_RESET
+  `define REQUEST_RESET dut.u_core.u_registers.rst_n
+`endif
+
   task automatic skew_reset(int flops);
-    @(negedge dut.u_core.u_registers.rst_n);
+    @(negedge `REQUEST_RESET);
     held_fill_busy = dut.u_core.u_registers.fill_busy;
     held_active_page = dut.u_core.u_registers.active_page;
     held_register_write = dut.u_core.u_registers.register_write;
@@ -347,7 +352,7 @@ module sram_pins_tb;
     if (flops & HOLD_REGISTER_WRITE)
       force dut.u_core.u_registers.register_write = 1'b0;
 
-    @(posedge dut.u_core.u_registers.rst_n);
+    @(posedge `REQUEST_RESET);
     if (flops & HOLD_FILL_BUSY)
       release dut.u_core.u_registers.fill_busy;
     if (flops & HOLD_ACTIVE_PAGE)
