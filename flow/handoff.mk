@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 
-# The views are those of the second metal-only revision, release 1.4.
+# The views are those of the third metal-only revision, release 1.5.
 HANDOFF ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
-HANDOFF_DB = $(ECO2_RESULTS)/6_final.odb
-HANDOFF_GDS = $(ECO2_GDS)
+HANDOFF_DB = $(ECO3_RESULTS)/6_final.odb
+HANDOFF_GDS = $(ECO3_GDS)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF)/brookite_%.spef)
 HANDOFF_VIEWS = $(HANDOFF)/brookite.gds $(HANDOFF)/brookite.lef $(HANDOFF)/brookite.v \
@@ -39,7 +39,7 @@ endef
 handoff: $(HANDOFF)/handoff.done
 	@$(HANDOFF_CHECK)
 
-$(HANDOFF)/handoff.inputs: $(STAMPS)/eco2_final.done FORCE
+$(HANDOFF)/handoff.inputs: $(STAMPS)/eco3_final.done FORCE
 	@mkdir -p $(HANDOFF)
 	@$(call hash_files,$@,$(HANDOFF_INPUTS))
 

@@ -19,7 +19,7 @@ class SiteMissing(Exception):
 
 # Each fault is one edit of a line that appears exactly once in one RTL file of the revision.
 MUTANTS = {
-    'request_reset_never': ('registers.sv', 'rst_n_request <= rst_n;', "rst_n_request <= 1'b1;"),
+    'request_reset_never': ('registers.sv', 'rst_n_request_q <= rst_n;', "rst_n_request_q <= 1'b1;"),
     'fill_on_domain_reset': ('registers.sv',
                              'always_ff @(posedge file_clk or negedge rst_n_request) begin\n'
                              '    if (!rst_n_request) begin\n      fill_busy',

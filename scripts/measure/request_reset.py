@@ -69,19 +69,39 @@ def main():
         return net, flips
 
     # RESET ROOTS
-    # The request reset is a flop whose D follows the same root as the asynchronous domain reset.
+    # The request reset is a root of RESET_B pins whose inputs, a few gates back, hold a flop that
+    # copies the root of another reset tree (the gate adds test_mode). That other tree is the CLK
+    # domain's asynchronous reset.
     reset_roots = defaultdict(list)
     for name, (master, pins) in cells.items():
         if is_flop(master) and "RESET_B" in pins:
-            reset_roots[root(pins["RESET_B"])].append(name)
+            reset_roots[root(pins["RESET_B"])[0]].append(name)
+
+    def copying_flop(source, depth=0):
+        if source not in cells or depth > 3:
+            return None
+        master, pins = cells[source]
+        if is_flop(master):
+            copied = root(pins.get("D", ""))[0]
+            return (source, copied) if copied in reset_roots and copied != source else None
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                continue
+            found = copying_flop(root(net)[0], depth + 1)
+            if found:
+                return found
+        return None
+
     request_roots = {}
-    for (source, flips), flops in reset_roots.items():
-        if source in cells and is_flop(cells[source][0]) and flips == 0:
-            request_roots[source] = root(cells[source][1]["D"])
+    for source in reset_roots:
+        found = copying_flop(source)
+        if found:
+            request_roots[source] = found
     if len(request_roots) != 1:
-        fail(f"{len(request_roots)} request reset flops found, expected 1: {sorted(request_roots)[:3]}")
-    request_flop, domain_root = next(iter(request_roots.items()))
-    print(f"request_reset: request reset flop {request_flop}, following {domain_root[0]}")
+        fail(f"{len(request_roots)} request reset roots found, expected 1: {sorted(request_roots)[:3]}")
+    request_root, (request_flop, domain_root) = next(iter(request_roots.items()))
+    print(f"request_reset: request reset flop {request_flop} ({len(reset_roots[request_root])} flops), "
+          f"copying the reset of {len(reset_roots[domain_root])} flops from {domain_root}")
 
     def cone(points):
         found = set()
@@ -109,7 +129,7 @@ def main():
                 counts["no reset pin"] += 1
                 continue
             source = root(pins["RESET_B"])
-            if source[0] == request_flop:
+            if source[0] == request_root:
                 counts["the request reset"] += 1
             elif source[0] not in cells or "tie" in cells[source[0]][0]:
                 counts["a constant reset"] += 1
