@@ -19,8 +19,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 # The four flops below move to or join gated clock nets of the CLK and C16I trees. Their cells,
 # places and every other sink stay.
-except = ["spare_c26_flop_1", "spare_c28_flop_0", "spare_c28_flop_1", "spare_c30_flop_0"]
-reason = "the frame timer's armed flop moves from the C16I leaf net of count[0] to a leaf net of the slot clock gate, the two stages of the applied-toggle synchronizer move from the free CLK root net to a leaf net of the register file clock gate, and the new CLK domain reset flop is a spare flop on another leaf net of that gate; no cell is added"
+except = ["spare_c26_flop_1", "spare_c27_flop_0", "spare_c28_flop_0", "spare_c28_flop_1"]
+reason = "the frame timer's armed flop moves from the C16I leaf net of count[0] to a leaf net of the slot clock gate, the two stages of the applied-toggle synchronizer move from the free CLK root net to a leaf net of the register file clock gate, and the new request reset flop is a spare flop on another leaf net of that gate; no cell is added"
 
 [[goal]]
 figure = "cells_added"

@@ -18,6 +18,8 @@ class SiteMissing(Exception):
 # MUTANTS
 
 # Each fault is one edit of a line that appears exactly once in one RTL file of the revision.
+# armed <= pending is left out: a new change cannot be pending within a slot of the apply, so it
+# behaves as the design does.
 MUTANTS = {
     'request_reset_never': ('registers.sv', 'rst_n_request_q <= rst_n;', "rst_n_request_q <= 1'b1;"),
     'fill_on_domain_reset': ('registers.sv',
@@ -30,7 +32,7 @@ MUTANTS = {
     'file_clock_ignores_reset': ('registers.sv', ' | seen_changing | reset_changing),', ' | seen_changing),'),
     'file_clock_ignores_copy': ('registers.sv', ' | seen_changing | reset_changing),', ' | reset_changing),'),
     'no_hold_of_next_change': ('registers.sv', ' & (enable_toggle == enable_seen_sync);', ';'),
-    'armed_held': ('frame_timer.sv', 'armed <= pending & !armed;', 'armed <= pending;'),
+    'armed_always': ('frame_timer.sv', 'armed <= pending & !armed;', "armed <= 1'b1;"),
     'gate_shut_in_reset': ('sram_sp_1024x64.sv', '(men | men_q | read_q | bist_any | !rst_n)',
                            '(men | men_q | read_q | bist_any)'),
     'release_id': ('registers.sv', "CHIP_ID = 16'h7513", "CHIP_ID = 16'h7512"),

@@ -147,6 +147,77 @@ module sram_pins_tb;
       judge_pin($sformatf("data bank %0d port B", m), rise_time_b, bank_changes);
   end
 
+  // POWER-UP STATE
+
+  // Connection macro 0 and data bank 0 power up in a state that only the reset term of the port gate
+  // clears (pins away from their reset value, the MEN, read and BIST_EN registers low). The forces are
+  // held past the first CLK edges, because the gate enable is unknown until the reset reaches the
+  // requests, and its unknown edges would clear the registers on any RTL. Released between edges, the
+  // registers keep these values until their gate next opens.
+  initial begin
+    force dut.u_core.u_connection_memory.g_macro[0].u_macro.men_q = 1'b0;
+    force dut.u_core.u_connection_memory.g_macro[0].u_macro.wen_q = 1'b1;
+    force dut.u_core.u_connection_memory.g_macro[0].u_macro.ren_q = 1'b1;
+    force dut.u_core.u_connection_memory.g_macro[0].u_macro.read_q = 1'b0;
+    force dut.u_core.u_connection_memory.g_macro[0].u_macro.bist_q = 1'b0;
+    force dut.u_core.u_data_memory.g_bank[0].u_bank.a_men_q = 1'b0;
+    force dut.u_core.u_data_memory.g_bank[0].u_bank.a_wen_q = 1'b0;
+    force dut.u_core.u_data_memory.g_bank[0].u_bank.a_ren_q = 1'b1;
+    force dut.u_core.u_data_memory.g_bank[0].u_bank.a_read_q = 1'b0;
+    force dut.u_core.u_data_memory.g_bank[0].u_bank.a_bist_q = 1'b0;
+    force dut.u_core.u_data_memory.g_bank[0].u_bank.b_men_q = 1'b0;
+    force dut.u_core.u_data_memory.g_bank[0].u_bank.b_read_q = 1'b0;
+    force dut.u_core.u_data_memory.g_bank[0].u_bank.b_bist_q = 1'b0;
+    #(RESET_LENGTH / 2 + CLK_HALF / 2);
+    release dut.u_core.u_connection_memory.g_macro[0].u_macro.men_q;
+    release dut.u_core.u_connection_memory.g_macro[0].u_macro.wen_q;
+    release dut.u_core.u_connection_memory.g_macro[0].u_macro.ren_q;
+    release dut.u_core.u_connection_memory.g_macro[0].u_macro.read_q;
+    release dut.u_core.u_connection_memory.g_macro[0].u_macro.bist_q;
+    release dut.u_core.u_data_memory.g_bank[0].u_bank.a_men_q;
+    release dut.u_core.u_data_memory.g_bank[0].u_bank.a_wen_q;
+    release dut.u_core.u_data_memory.g_bank[0].u_bank.a_ren_q;
+    release dut.u_core.u_data_memory.g_bank[0].u_bank.a_read_q;
+    release dut.u_core.u_data_memory.g_bank[0].u_bank.a_bist_q;
+    release dut.u_core.u_data_memory.g_bank[0].u_bank.b_men_q;
+    release dut.u_core.u_data_memory.g_bank[0].u_bank.b_read_q;
+    release dut.u_core.u_data_memory.g_bank[0].u_bank.b_bist_q;
+  end
+
+  int pin_registers;                      // control pin registers checked after the first reset
+
+  function automatic void check_pin_register(string name, logic value, logic reset_value);
+    pin_registers++;
+    if (value !== reset_value)
+      fail($sformatf("%s is %b after the first reset, %b expected", name, value, reset_value));
+  endfunction
+
+  for (genvar m = 0; m < 4; m++) begin : g_connection_reset
+    initial begin
+      @(posedge rst_n);
+      check_pin_register($sformatf("connection macro %0d men_q", m), dut.u_core.u_connection_memory.g_macro[m].u_macro.men_q, 1'b0);
+      check_pin_register($sformatf("connection macro %0d wen_q", m), dut.u_core.u_connection_memory.g_macro[m].u_macro.wen_q, 1'b0);
+      check_pin_register($sformatf("connection macro %0d ren_q", m), dut.u_core.u_connection_memory.g_macro[m].u_macro.ren_q, 1'b0);
+      check_pin_register($sformatf("connection macro %0d read_q", m), dut.u_core.u_connection_memory.g_macro[m].u_macro.read_q, 1'b0);
+      check_pin_register($sformatf("connection macro %0d bist_q", m), dut.u_core.u_connection_memory.g_macro[m].u_macro.bist_q, 1'b0);
+    end
+  end
+
+  // Port A's WEN input is tied high outside BIST, so a_wen_q loads 1 in reset
+  for (genvar m = 0; m < 4; m++) begin : g_bank_reset
+    initial begin
+      @(posedge rst_n);
+      check_pin_register($sformatf("data bank %0d a_men_q", m), dut.u_core.u_data_memory.g_bank[m].u_bank.a_men_q, 1'b0);
+      check_pin_register($sformatf("data bank %0d a_wen_q", m), dut.u_core.u_data_memory.g_bank[m].u_bank.a_wen_q, 1'b1);
+      check_pin_register($sformatf("data bank %0d a_ren_q", m), dut.u_core.u_data_memory.g_bank[m].u_bank.a_ren_q, 1'b0);
+      check_pin_register($sformatf("data bank %0d a_read_q", m), dut.u_core.u_data_memory.g_bank[m].u_bank.a_read_q, 1'b0);
+      check_pin_register($sformatf("data bank %0d a_bist_q", m), dut.u_core.u_data_memory.g_bank[m].u_bank.a_bist_q, 1'b0);
+      check_pin_register($sformatf("data bank %0d b_men_q", m), dut.u_core.u_data_memory.g_bank[m].u_bank.b_men_q, 1'b0);
+      check_pin_register($sformatf("data bank %0d b_read_q", m), dut.u_core.u_data_memory.g_bank[m].u_bank.b_read_q, 1'b0);
+      check_pin_register($sformatf("data bank %0d b_bist_q", m), dut.u_core.u_data_memory.g_bank[m].u_bank.b_bist_q, 1'b0);
+    end
+  end
+
   // CONNECTION MACRO CONTENTS
 
   logic [63:0] saved_word [4][1024];
@@ -565,8 +636,9 @@ module sram_pins_tb;
     skewed_conn_data_run("register_write late in CONN_DATA", HOLD_REGISTER_WRITE, 0.1);
 
     if (first_fault == "")
-      $display("sram pins: PASS, %0d connection and %0d data bank control pin changes, %0d resets (%0d in a write cycle, %0d skewed with %0d words written), %0d words checked",
-               connection_changes, bank_changes, resets, write_hits, skewed_runs, skewed_written, words_checked);
+      $display("sram pins: PASS, %0d connection and %0d data bank control pin changes, %0d control pin registers at their reset value after power-up, %0d resets (%0d in a write cycle, %0d skewed with %0d words written), %0d words checked",
+               connection_changes, bank_changes, pin_registers, resets, write_hits, skewed_runs, skewed_written,
+               words_checked);
     else
       $display("sram pins: FAIL, %s", first_fault);
     $finish;
