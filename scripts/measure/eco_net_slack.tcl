@@ -13,6 +13,17 @@ proc need_file {path} {
   return $path
 }
 
+# The database net of a timer net, whose name may carry escapes that the database does not
+proc db_net {net} {
+  set name [get_full_name $net]
+  set found [[ord::get_db_block] findNet $name]
+  foreach form [list [string map {"\\" ""} $name] [string map {"[" "\\[" "]" "\\]"} $name]] {
+    if {$found eq "NULL"} { set found [[ord::get_db_block] findNet $form] }
+  }
+  if {$found eq "NULL"} { fail "no database net for $name" }
+  return $found
+}
+
 # Register, macro and port pins that a net reaches through combinational cells
 proc net_endpoints {net} {
   set found {}
@@ -32,7 +43,11 @@ proc net_endpoints {net} {
         continue
       }
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend waiting [$output getNet] }
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        # An output that the mode's case analysis holds constant passes nothing on
+        set pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+        if {[llength $pin] && [sta::pin_sim_logic_value $pin] in {0 1}} continue
+        lappend waiting [$output getNet]
       }
     }
   }
@@ -49,9 +64,10 @@ proc worst_slack {net kind} {
 set mode [setting MEASURE_MODE]
 set corner [setting MEASURE_CORNER]
 
-# In scan shift, scan_en selects every chained scan flop's scan input, and the shift constraints
-# declare the hold paths into their data inputs false, which make measure-shift-false-paths proves.
-# A net whose every endpoint is such a data input therefore has no hold path in that mode.
+# In scan shift, scan_en selects every chained scan flop's scan input and test_mode holds every clock
+# gate open, and the shift constraints declare the hold paths into those data inputs and gate enables
+# false, which make measure-shift-false-paths proves. A net whose every endpoint is such an input
+# therefore has no hold path in that mode, and at a gate enable nothing to time.
 set scan_modes [expr {[info exists ::env(MEASURE_SCAN_MODES)] ? $::env(MEASURE_SCAN_MODES) : ""}]
 
 # LOAD
@@ -79,6 +95,7 @@ set untimed 0
 set unloaded 0
 set constant 0
 set clock_nets 0
+set crossings 0
 set worst_setup ""
 set worst_hold ""
 foreach name $names {
@@ -90,12 +107,27 @@ foreach name $names {
   }
   set setup [worst_slack $net max]
   set hold [worst_slack $net min]
+  # A crossing between clocks is bounded by a maximum delay and has its hold cut, and the worst
+  # setup path shows whether the net's paths cross.
+  if {$setup ne "" && $hold eq ""} {
+    set path [lindex [find_timing_paths -through $net -path_delay max -group_path_count 1] 0]
+    set launch [get_property -quiet $path startpoint_clock]
+    set capture [get_property -quiet $path endpoint_clock]
+    if {$launch ne "" && $capture ne "" && [get_full_name $launch] ne [get_full_name $capture]} {
+      puts [format "eco_net_slack: %s %s %-48s setup %7.3f ns  hold cut, %s to %s crossing" \
+        $mode $corner $name $setup [get_full_name $launch] [get_full_name $capture]]
+      if {$setup < 0} { incr failed }
+      if {$worst_setup eq "" || $setup < $worst_setup} { set worst_setup $setup }
+      incr crossings
+      continue
+    }
+  }
   if {($setup eq "" || $hold eq "") && $mode in $scan_modes} {
-    set endpoints [net_endpoints [[ord::get_db_block] findNet [get_full_name $net]]]
-    set data_inputs [llength [lsearch -all -regexp $endpoints {^sg13g2_sdf\S* D$}]]
+    set endpoints [net_endpoints [db_net $net]]
+    set data_inputs [llength [lsearch -all -regexp $endpoints {^sg13g2_sdf\S* D$|^sg13g2_slgcp\S* GATE$}]]
     if {[llength $endpoints] && $data_inputs == [llength $endpoints]} {
       set shown [lmap value [list $setup $hold] {expr {$value eq "" ? "untimed" : [format "%.3f ns" $value]}}]
-      puts [format "eco_net_slack: %s %s %-48s setup %s  hold %s, all %d endpoints scan flop data inputs" \
+      puts [format "eco_net_slack: %s %s %-48s setup %s  hold %s, all %d endpoints chained scan flop data inputs or gate enables" \
         $mode $corner $name {*}$shown $data_inputs]
       foreach value [list $setup $hold] kind {setup hold} {
         if {$value eq ""} continue
@@ -128,7 +160,7 @@ foreach name $names {
       incr clock_nets
       continue
     }
-    if {![llength [net_endpoints [[ord::get_db_block] findNet [get_full_name $net]]]]} {
+    if {![llength [net_endpoints [db_net $net]]]} {
       puts "eco_net_slack: $mode $corner $name reaches no register, macro or port"
       incr unloaded
       continue
@@ -148,7 +180,7 @@ if {$failed} {
   puts "eco_net_slack: $mode $corner FAIL $failed of [llength $names] nets"
   exit 1
 }
-puts [format "eco_net_slack: %s %s PASS %d nets (%d with hold untimed at scan flop data inputs, %d without load or endpoint, %d constant, %d clock), worst setup %s, worst hold %s" \
-  $mode $corner [llength $names] $untimed $unloaded $constant $clock_nets \
+puts [format "eco_net_slack: %s %s PASS %d nets (%d untimed at scan flop data inputs or gate enables, %d crossings with hold cut, %d without load or endpoint, %d constant, %d clock), worst setup %s, worst hold %s" \
+  $mode $corner [llength $names] $untimed $crossings $unloaded $constant $clock_nets \
   [expr {$worst_setup eq "" ? "untimed" : [format "%.3f ns" $worst_setup]}] \
   [expr {$worst_hold eq "" ? "untimed" : [format "%.3f ns" $worst_hold]}]]
