@@ -668,3 +668,81 @@ interface document and the release 1.3 and 1.4 sources in hand.
      - style
      - Fixed in the patch.
      - none
+
+Request reset revision
+======================
+
+Release 1.5 mends three faults of release 1.4 as a metal-only change of its layout: a reset that
+straddles a CLK edge could hand the SRAM pin registers a connection write request that never existed,
+quarter-load power had risen past its listed figure, and the shift constraints left the data hold of
+the clocked spare flops untimed. Its first RTL patch gave the whole CLK domain a reset asserted at a
+CLK edge. That patch was reviewed with the specification, the interface document, the integration
+notes, the release 1.4 and 1.5 sources and the patch plan in hand, and with short simulations of the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RR-1
+     - A reset with CLK stopped cleared no CLK flop. The C16I side then applied the old enables and
+       drove the streams, and a read returned stale data.
+     - blocks function
+     - Fixed: only the flops that decide a connection write take the reset asserted at a CLK edge
+       (``rst_n_request``), and every other CLK flop keeps ``rst_n_clk``.
+     - bench entry ``resets``; SRAM control pin bench; ``make eco3-request-reset``
+   * - RR-2
+     - The timer does not follow the RESET_B to Q arcs, so nothing timed the clear that the mend
+       relies on, and the new flop's data hold from the early reset synchronizer was critical.
+     - timing risk
+     - Fixed: ``make measure-eco3-request-timing`` times the clear at every corner. The flop takes its
+       data from a leaf of the reset tree after its delay cell, and sign-off times its hold.
+     - request reset timing check; sign-off slack check
+   * - RR-3
+     - In test mode the reset came from an unscanned flop, unknown until the first CLK edge.
+     - test
+     - Fixed: ``test_mode`` holds ``rst_n_request`` inactive, and ``rst_n_clk`` is the synchronizer's
+       output as before.
+     - scan shift check
+   * - RR-4
+     - About twenty sentences of the documents became false (resets, minimum length, one domain in
+       reset, crossings, clock gates, free trees, test modes, spare cells, ``ID``).
+     - documentation
+     - Fixed in the documents for the change as built.
+     - review of the documents
+   * - RR-5
+     - ``rst_n_clk`` falls at any phase of CLK, into the new flop and the register file gate's enable.
+     - low
+     - No change: the flop is a single-stage synchronizer for the assertion with most of a CLK period
+       to resolve, and a clipped register file clock pulse changes only that flop. The
+       specification (Resets, CLK gates) says so.
+     - request reset timing check
+   * - RR-6
+     - The window in which C16I and SCLK are in reset and CLK is not yet.
+     - low
+     - No change: with ``rst_n_clk`` asserted at once again for all but the write request, the window
+       is gone for every crossing, and the write request's own clear is the change itself.
+     - bench entry ``resets``
+   * - RR-7
+     - The mutation check could not pass as committed, and ran three jobs side by side.
+     - check
+     - Fixed: two jobs, mutants of the release 1.5 logic only besides the release 1.4 port gate term,
+       which the SRAM control pin bench's power-up case now catches.
+     - ``make eco3-mutants``
+   * - RR-8
+     - The register file clock runs while an enable change crosses, and release 1.4's four delay
+       multiplexers now sit on a path within one clock.
+     - low
+     - No change: the clock runs for about 100 CLK cycles per enable change, and the path meets its
+       timing in every mode and corner.
+     - early power run; sign-off slack check
+   * - RR-9
+     - ``armed`` on the slot clock.
+     - none
+     - Equivalent to release 1.4 in func and bist.
+     - plan proof; patched testbench

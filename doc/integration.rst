@@ -188,9 +188,26 @@ card sees it differ from release 1.3 in these points:
 * A frame that starts without an FPI carries no MFI, so a pending swap waits for the next FPI that
   comes with MFI.
 * A reset during a connection write or a block fill leaves every connection entry either as it was or
-  as written. The Brookite-TSI specification, section Resets, gives the exception of a reset that falls
-  close to a CLK edge.
+  as written, unless it falls close to a CLK edge (see Revision 1.5).
 
 The change uses 75 spare gates and 4 spare flops and gives back two of the four that release 1.3
 used, so 511 spare cells (363 gates and flops) remain for a later change. The four flops are in no
 scan chain, so test patterns must be regenerated with them as unscanned flops.
+
+Revision 1.5
+============
+
+Release 1.5 is a third metal-only revision, made on the release 1.4 layout, with the same pads,
+pinout, package, board load, clocks, supplies, registers and SPI commands. ``ID`` reads 0x7513. A line
+card sees it differ from release 1.4 in these points:
+
+* A reset that falls close to a CLK edge during a connection write or a block fill leaves every
+  connection entry either as it was or as written, whatever the skew of the chip's reset network. In
+  release 1.4 such a reset could write one entry of the page that no write was meant for.
+* ``CONN_ADDR`` and the ``STATUS`` bits ``ACTIVE_PAGE``, ``SWAP_PENDING`` and ``FILL_BUSY`` clear at the
+  first CLK edge of a reset. With CLK stopped through a reset they clear when CLK starts again, before
+  any connection access.
+
+The change uses 25 spare gates and 1 spare flop and gives back 6 gates that release 1.4 used, so 491
+spare cells (343 gates and flops) remain for a later change. The new flop is in no scan chain, so test
+patterns must be regenerated with five unscanned flops.

@@ -97,7 +97,7 @@ to read-only registers are ignored and set no status bit. Bits not listed read 0
 =========  ================  ======  =======  =====================================================
 Address    Name              Access  Reset    Content
 =========  ================  ======  =======  =====================================================
-0x00       ``ID``            RO      0x7512   device identity (0x7511 in release 1.3, 0x7510 in 1.2)
+0x00       ``ID``            RO      0x7513   device identity (0x7512 in release 1.4, 0x7511 in 1.3, 0x7510 in 1.2)
 0x01       ``CONTROL``       WO      0x0000   request bits, reads 0
 0x02       ``STATUS``        RO      0x0000   state and sticky error bits
 0x03       ``BIST_RESULT``   RO      0x0000   pass bit per macro
@@ -113,8 +113,9 @@ Address    Name              Access  Reset    Content
 0x23       ``FILL_MODE``     RW      0x0000   block fill pattern
 =========  ================  ======  =======  =====================================================
 
-Every register, including ``ID``, returns to its reset value on ``rst_n``. The connection memory keeps
-its contents through a reset, but the active page returns to 0.
+Every register, including ``ID``, returns to its reset value on ``rst_n``. ``CONN_ADDR`` and the
+``STATUS`` bits ``ACTIVE_PAGE``, ``SWAP_PENDING`` and ``FILL_BUSY`` clear at the first CLK edge of the
+reset. The connection memory keeps its contents through a reset, but the active page returns to 0.
 
 CONTROL (0x01)
 --------------
@@ -397,9 +398,10 @@ Pins
 * **ode and a slot boundary.** ``ode`` acts on the pad enables directly, whatever the slot, and does
   not change what the serializers do. Raising it again resumes the stream at the bit then being sent.
 * **rst_n during a memory access.** The registers on the SRAM control pins change only at CLK edges,
-  so an access that they hold when ``rst_n`` falls completes whole, and a reset in a ``CONN_DATA``
-  write or a fill leaves every connection word either as it was or as written. The exception of a
-  reset close to a CLK edge is given in the specification, section Resets.
+  and the write request in front of them clears only just after a CLK edge (specification, section
+  Resets). An access that the registers hold when ``rst_n`` falls therefore completes whole, and a
+  reset in a ``CONN_DATA`` write or a fill leaves every connection word either as it was or as
+  written, whatever the phase of ``rst_n`` against CLK.
 * **rst_n during an SPI transfer.** A command that completes while the CLK domain is in reset is
   dropped. That domain leaves reset on the second CLK rising edge with ``rst_n`` high, so a command
   that completes while CLK is stopped after a reset is dropped as well. The master must raise

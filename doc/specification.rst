@@ -458,7 +458,10 @@ that load in only a few cycles of a unit's busy time have gates of their own bel
   transfers clocks nothing.
 
 Every gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable is latched on the low
-phase, so it is timed like a flop D input. Its test enable is tied to ``test_mode``. At least 90% of
+phase, so it is timed like a flop D input. The register file gate's enable also opens while
+``rst_n_clk`` and ``rst_n_request`` differ, and that term falls at any phase of CLK as the reset asserts.
+A clipped pulse of the register file clock then changes nothing but ``rst_n_request``, since every other
+flop on that clock loads only under another term of the enable. Its test enable is tied to ``test_mode``. At least 90% of
 the flops are behind a gate. The synchronizers and the frame timer are the main ungated flops.
 
 Free trees
@@ -481,8 +484,8 @@ Only the part of a tree in front of the first gates runs at every load, so we ke
   buffers goes onto a buffer on the trunk instead. Each gate's rising output arrival must come within
   0.2 ns of the tree's, or the flow stops. Falling arrivals move by up to about 0.3 ns, because the
   delay cells rise and fall unequally.
-* The synchronizers (the register file's ``c16i_busy`` synchronizer among them) and the reset
-  synchronizer go onto the hub buffers with no delay, so they are clocked about 1.7 ns ahead of the
+* The synchronizers (the register file's ``c16i_busy`` synchronizer among them, but not the applied
+  toggle's, which runs on the register file clock) and the reset synchronizer go onto the hub buffers with no delay, so they are clocked about 1.7 ns ahead of the
   gated registers at the slow corner. Hold repair pads the paths from them, and recovery and removal
   on the reset they release are timed with the rest at every corner.
 * The ``c16i`` and ``sclk`` trees keep their balancing, because most of their free sinks are
@@ -526,32 +529,51 @@ Resets
 ``rst_n`` is asserted asynchronously in every domain and released through one ``reset_sync`` per domain
 (``rst_n_clk``, ``rst_n_c16i``, ``rst_n_sclk``), each releasing on the second edge of its own clock. In
 ``test_mode`` the synchronizer outputs are held inactive. Every control flop except the SRAM control pin
-registers has an asynchronous reset, so no control output is unknown after reset. Data storage (FIFO
-entries, macro pin data registers, slot register) has none and is qualified by control flops.
+registers and ``rst_n_request`` has an asynchronous reset, so no control output is unknown after reset.
+Data storage (FIFO entries, macro pin data registers, slot register) has none and is qualified by
+control flops.
+
+The flops that decide a connection memory write clear from ``rst_n_request`` instead of
+``rst_n_clk``. They are the fill state (``fill_busy``, ``fill_count``, ``fill_entry``, ``fill_xor``),
+the connection address (``conn_stream``, ``conn_slot``), ``active_page``, ``swap_pending`` and
+``bist_start`` in the register file, the bridge's ``register_write`` and the BIST engine that drives
+the macros. ``rst_n_request`` is a copy of ``rst_n_clk`` in a flop on the register file clock, and that
+clock runs while the two differ, so it asserts just after the first CLK edge at which ``rst_n_clk`` is
+low and releases one edge after it. A write request therefore changes only just after a CLK edge, also
+as a reset arrives and whatever the skew of the reset network, and every connection word is left
+either as it was or as written. The clear reaches the registers on the macros' MEN, WEN and BIST_EN
+pins within the same CLK period at every corner (``make measure-eco3-request-timing``). The address,
+data and mask registers can take a value that has not settled at that edge, at the slow corner, but
+the macro ignores those pins while MEN is low. With CLK stopped in reset, ``rst_n_request``
+asserts at the first CLK edge when CLK starts again, and no access can start before that edge.
+``test_mode`` holds it inactive. The read request of the engine keeps ``rst_n_clk``, because a read
+never changes a word.
+
+``rst_n_clk`` falls at any phase of CLK, so the copy is a single-flop synchronizer for the assertion
+alone. A late resolution delays the clear of the request flops within the CLK period, and the clear
+still settles before the next edge unless the flop stays unresolved for most of a period.
 
 In each SRAM wrapper the registers that drive the macro's control pins (MEN, WEN, REN and BIST_EN, and
 port B's MEN and BIST_EN on a data bank) and the enables of the wrapper's port clock gates have no
-asynchronous reset. The port gates are open while ``rst_n_clk`` is low and every request is 0 in reset,
-so these registers clear on the CLK edges of the reset. They change only at clock edges, so an access
+asynchronous reset. The port gates are open while ``rst_n_clk`` is low, and every request holds its
+reset value in reset (0, and 1 for WEN of a data bank's port A, which only writes), so these
+registers take their reset values on the CLK edges of the reset. They change only at clock edges, so an access
 that they hold when ``rst_n`` falls completes whole. The read-lane registers of the single-port
 wrapper keep their asynchronous reset. The reset term opens a port gate as the reset asserts, between
 clock edges, but only on a port that is idle, since a busy port's gate is already open. A clipped
 clock pulse can then reach the macro with MEN low, which starts no access.
-
-The request logic in front of these registers is still reset asynchronously. A reset that falls within
-the skew of the reset network around a CLK edge can therefore change a request while a pin register
-samples it, and that register can be left settling from the changing request.
 
 Minimum length
 --------------
 
 The minimum ``rst_n`` low time is **300 ns with CLK running**. C16I may be stopped, as in the
 integration notes' Bring-up, and its domain then leaves reset on its second C16I edge after the
-release. Assertion clears every reset flop at once without a clock, so the length is set by what must
-be clocked while in reset. On ``clk`` the receiving side of every toggle crossing loads its copy of
-the toggle, three flops deep, and every clock gate latch must see a low phase of CLK to close. Three
-CLK periods plus one for the unknown phase of the assertion are 40 ns, and the SRAM control pin
-registers, which clear on CLK edges in reset, get 30 edges. The C16I domain needs no edge in reset:
+release. Assertion clears every flop on ``rst_n_clk`` at once without a clock, and the write request
+flops at the first CLK edge, so the length is set by what must be clocked while in reset. On ``clk``
+the receiving side of every toggle crossing loads its copy of the toggle, three flops deep, and every
+clock gate latch must see a low phase of CLK to close. Three CLK periods plus one for the unknown
+phase of the assertion are 40 ns, and the SRAM control pin registers, which clear on CLK edges in
+reset once the write request has cleared, get 29 edges. The C16I domain needs no edge in reset:
 every C16I flop that must be cleared has an asynchronous clear, and its clock gate latches close in
 C16I's first low phase, which comes before the second edge that releases the domain. SCLK is not
 required to run, because in the ``sclk`` domain the reset clears only the command toggle, which
@@ -568,8 +590,9 @@ has not yet given the two releasing edges. Each then behaves as follows.
   stream output, ``fpo`` and the C16I-side enables are cleared, so the stream pads are disabled. Stream
   inputs, FPI and MFI are ignored. The register file keeps taking SPI commands, and after release the
   edge count runs free until the next FPI.
-* **clk in reset.** The register file is at its reset values, so every enable and the page select are
-  0 and no swap is pending. Strobes are not taken, since ``rx_writer`` loads its copy of the slot
+* **clk in reset.** The register file is at its reset values, so every enable is 0. The write request
+  flops, the page select and a pending swap among them, clear at the first CLK edge, so with CLK
+  stopped they keep their values until it starts again, while nothing can use them. Strobes are not taken, since ``rx_writer`` loads its copy of the slot
   toggle while in reset. A command that completes on SCLK while ``clk`` is in reset is dropped, and a
   read in that time returns 0. The bridge loads its toggle copies in reset and ignores the toggles
   for two more edges after the release. A toggle that changed while CLK was stopped passes the
@@ -610,8 +633,9 @@ FIFO read pointer           c16i to clk  Johnson code, one bit per step, two flo
 applied enables             clk to c16i  held vectors qualified by ``enable_toggle``, which changes
                                          only once the last change is applied; applied at the
                                          second slot edge after the boundary
-applied toggle              c16i to clk  ``toggle_seen``, level, two flops; holds the register
-                                         file's next change
+applied toggle              c16i to clk  ``toggle_seen``, level, two flops on the register file
+                                         clock, which runs while the toggle and this copy
+                                         differ; holds the register file's next change
 ``c16i_busy``               c16i to clk  level, two flops; read only by the BIST start check and
                                          status
 SPI command                 sclk to clk  held command qualified by a toggle, two flops and an edge
@@ -619,7 +643,8 @@ SPI command                 sclk to clk  held command qualified by a toggle, two
 register read data          clk to sclk  held from the 8th to after the 16th SCLK edge of a read
 bit delays                  clk to c16i  quasi-static; a field changes only while its stream is
                                          neither requested nor applied, so its flops are gated off
-``rst_n``                   pad to all   ``reset_sync`` per domain
+``rst_n``                   pad to all   ``reset_sync`` per domain, and ``rst_n_request`` copied
+                                         from ``rst_n_clk`` at a CLK edge
 ``cs_n`` clear              pad to sclk  asynchronous clear, held inactive in ``test_mode``
 ``ode``                     pad to pads  combinational to the pad enables, no clock
 ==========================  ===========  ==========================================================
@@ -660,9 +685,11 @@ first reaches them, with a synchronizer's second stage kept behind its first and
 first stage. A shift simulation flushes every chain. No mode times a transition of ``scan_en``, so
 the test program changes it only with the tester clocks stopped.
 
-The four flops that release 1.4 adds from the spares (``armed``, ``cut`` and the two stages of the
-applied toggle's synchronizer) are in no chain. Their scan inputs stay tied, so patterns must treat
-them as unscanned flops that keep their functional next state in capture.
+Five flops made from the spares are in no chain: ``armed``, ``cut``, the two stages of the applied
+toggle's synchronizer and ``rst_n_request``. Their scan inputs stay tied, so they load their functional
+data input in shift, and patterns must treat them as unscanned flops that keep their functional next
+state in capture. The shift constraints time the hold of their data inputs, and leave out only the
+chained scan flops, whose scan enable follows ``scan_en``.
 
 Floorplan
 =========
@@ -790,8 +817,8 @@ The 52% utilization that sizes the core counts the design's own cells, and the s
 In release 1.2, 37 clusters hold 592 spare cells, 20 clusters on the grid and 17 at units. The 444
 spare gates and flops are 1.8% of the 24,886 placed standard cells without fill, 2.4% with their
 148 tie cells, and they add 0.17% to the 50.8% utilization of the design's cells. Release 1.3 uses 4
-spare gates. Release 1.4 gives two of them back and uses 75 gates and 4 flops, so 363 spare gates
-and flops remain.
+spare gates. Release 1.4 gives two of them back and uses 75 gates and 4 flops. Release 1.5 gives 6
+gates back and uses 25 gates and one flop, so 343 spare gates and flops remain.
 
 Power grid
 ----------
@@ -922,8 +949,13 @@ release 1.2 stay as they are, so the new logic is made from the spare cells.
 Release 1.4 is a second metal-only revision, made on the release 1.3 layout, and its ``ID`` reads
 0x7512 (release 1.3: 0x7511). It changes the frame pulse and multiframe handling, the point at which
 the C16I side applies enables, the output enables after a shortened frame and the reset of the SRAM
-control pin registers. The sections above describe release 1.4, and the Brookite-TSI integration
-notes, section Revision 1.4, list the differences from release 1.3 that a line card sees.
+control pin registers.
+
+Release 1.5 is a third metal-only revision, made on the release 1.4 layout, and its ``ID`` reads
+0x7513. It resets the flops that decide a connection memory write at a CLK edge, and it moves the
+applied toggle's synchronizer and ``armed`` onto gated clocks. The sections above describe release
+1.5, and the Brookite-TSI integration notes, sections Revision 1.4 and Revision 1.5, list the
+differences that a line card sees.
 
 Logic
 -----
@@ -943,6 +975,14 @@ Release 1.4 changes ``frame_timer``, the serializer loads in ``brookite_core``, 
 and drives the serializers with ``tx_load_now`` and ``tx_blank_now``. In each SRAM wrapper the control
 pin registers lose their asynchronous reset, and the port gate enables are forced on while ``rst_n`` is
 low.
+
+Release 1.5 changes ``registers``, ``spi_bridge``, ``mbist``, ``frame_timer`` and ``ID`` (bit 0 becomes
+1). The register file gains the flop that makes ``rst_n_request``, its clock gate's enable also holds
+while that flop differs from ``rst_n_clk`` or the applied toggle differs from its copy, and the copy's
+two flops move onto the register file clock. The fill state, the connection address, the page select,
+the pending swap, ``bist_start``, the bridge's ``register_write`` and the BIST engine take
+``rst_n_request`` as their reset. ``armed`` moves onto the slot clock, where its next state no longer
+needs the slot edge term.
 
 Method
 ------
@@ -993,6 +1033,27 @@ No cell is added, moved or resized.
   again, since the fill step keeps base-layer fill clear of every instance, the new wires' vias
   included.
 
+Release 1.5 is made on the release 1.4 layout in the same way. Its plan names the release 1.4 spare
+flops by their layout names, and it is proved equal to the revised synthesis at 98 changed compare
+points and equal to the release 1.4 layout at the 986 other points it reaches. The new logic takes 25
+spare gates (one NAND2, 2 NOR2, 3 inverters, 2 AND-OR-inverts and 17 buffers) and one spare flop, and 6
+gates that release 1.4 used go back to their tie nets. No cell is added, moved or resized.
+
+* ``rst_n_request`` is a spare flop on a leaf of the register file clock, beside the register file. It
+  takes its data from a leaf of the ``rst_n_clk`` tree there, so the tree's root keeps its load, and
+  12 buffers carry it to the 89 reset pins that leave that tree. A spare inverter on the tie-low net
+  holds its own reset pin inactive.
+* The applied toggle's synchronizer stages move to a leaf of the register file clock and ``armed`` to a
+  leaf of the slot clock, and four buffers pad the first stage's data input for hold in shift, where
+  ``c16i`` and ``clk`` are timed together. With ``rst_n_request`` these are the four frozen exceptions
+  of the sign-off configuration of release 1.5.
+* The 35 serializer load pins go back to their release 1.3 branches of the slot tree, whose two branch
+  drivers now take the load strobe, and the inverter and four buffers that release 1.4 added for them,
+  and ``armed``'s next-state multiplexer, go back to their tie nets.
+* Two inputs of the count decode that cuts the serializers after an FPI off the cadence now come from
+  the count flops beside it instead of decoded nets on the far side of the frame timer. Their value
+  while ``fpi_q`` is set is masked by the bit 0 term.
+
 Verification
 ============
 
@@ -1009,9 +1070,9 @@ by a unit test, because the top-level testbench cannot override parameters.
 
 The project's four-state reset check starts each release's RTL and layout netlist from an unknown
 state three times: with C16I running through the reset, and with C16I held low or high through it
-and started 1.7 us after the release. Release 1.4's bench entries also run with the CLK period 200 ppm
-short and 200 ppm long (``make eco2-tolerance``), the two ends of the clock ratio that a 100 ppm
-tolerance on each clock allows. A probe bound into that testbench (``make eco2-register-timing``)
+and started 1.7 us after the release. Release 1.5's bench entries also run with the CLK period 200 ppm
+short and 200 ppm long (``make eco3-tolerance``), the two ends of the clock ratio that a 100 ppm
+tolerance on each clock allows. A probe bound into that testbench (``make eco3-register-timing``)
 checks over the same entries where ``STREAMS_ACTIVE`` clears, when a read takes its value and that
 ``BIST_RESULT`` reads 0 during a run, as the interface document gives them.
 
@@ -1050,6 +1111,24 @@ release run in the same simulation:
 
 A monitor fails any change of an SRAM control pin outside the time step of a rising edge of that
 macro's clock. The patched reference model follows the same changes.
+
+The release 1.5 patch reads ``ID`` as 0x7513 and adds no run, because the sign-off bench stays at the
+pins and a reset's skew inside the chip cannot be set from there. Three checks of the project's own
+cover the change:
+
+* The SRAM control pin bench (``make sram-pins-check``) lets ``rst_n`` fall 0.1 or 0.4 ns before a CLK
+  edge in a fill or a ``CONN_DATA`` write and holds one write request flop (``fill_busy``, with or
+  without ``active_page``, or ``register_write``) at its value for 0.3 ns after its own reset net falls.
+  Every word of the four connection macros must then be as it was or as written, and the page that was
+  active before the reset untouched. Release 1.4 fails it.
+* ``make eco3-request-reset`` follows the fan-in of the connection macros' write enable, data, mask,
+  address and MEN registers in the revised synthesis and in the layout netlist, and fails if a flop in
+  it clears from the asynchronous ``rst_n_clk``, the engine's read request excepted.
+* ``make measure-eco3-request-timing`` times, at every corner, the clear from ``rst_n_request`` through
+  the request flops' RESET_B to Q arcs to those registers, which the timer leaves out unless asked.
+
+``make eco3-mutants`` plants faults in the new logic, each of which must fail the synthesized check,
+the bench entries, the SRAM control pin bench or the four-state reset check.
 
 The block's main job is a fixed time-division schedule, not a coherence, ordering or replay protocol,
 so no protocol model is made. The schedule's invariants are checked by the reference model and by these
