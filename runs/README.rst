@@ -110,6 +110,8 @@ release 1.3 (ECO)     3a64ea2[10]  ECO GDS    +0.315   0       +0.100      1,769
 1.4 first GDS         d4da2af[11]  ECO GDS    +0.315   0       +0.101      1,769      n/a    0    release_1_4
 release 1.4 (ECO)     b8ccf72[11]  ECO GDS    +0.315   0       +0.101      1,769      n/a    0    eco_frame_pulse
 clock, reset, regs    d055050[12]  sim        n/a      n/a     n/a         n/a        n/a    n/a  clock_reset
+1.5 layout trials     a77455f[13]  ECO GDS    -0.473   n/r     -0.451      1,769      n/a    0    eco_request_reset
+release 1.5 (ECO)     a3a4d78[14]  ECO GDS    +0.315   0       +0.087      1,769      n/a    0    release_1_5
 ====================  ===========  =========  =======  ======  ==========  =========  =====  ===  ==============
 
 [1] before hold repair, at the SRAM input pins. [2] at sign-off, mosi into the SPI shift
@@ -123,7 +125,11 @@ again (incremental global route, so no overflow figure). [11] release 1.3's RTL 
 ``eco2/rtl.patch``, made as a metal-only change of the rebuilt release 1.3 layout with 79 spare
 cells and 198 nets routed again; the first GDS failed the mask comparison on base-layer fill, and
 the second keeps release 1.3's. [12] simulation only, on the release 1.2, 1.3 and 1.4 RTL and
-layout netlists of the release 1.4 run's build folder; the register probe at 8956f7f. n/r: not recorded for that run. Cells:
+layout netlists of the release 1.4 run's build folder; the register probe at 8956f7f. [13] six
+layouts of release 1.5 plans from a77455f to 4f13e61, each judged by sign-off's slack item alone;
+the row gives the first, and runs/eco_request_reset.rst all six. [14] release 1.4's RTL with
+``eco3/rtl.patch``, made as a metal-only change of the release 1.4 layout with 26 spare cells and
+115 nets routed again, 6 spares given back. n/r: not recorded for that run. Cells:
 the hold cells of every repair step.
 
 From release 1.0 on, the overflow is the global router's last count of tracks short (``GRT-9038``

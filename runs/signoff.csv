@@ -59,3 +59,23 @@ brookite_eco2,setup_slack_ns,0.314822
 brookite_eco2,synth_cells,14727
 brookite_eco2,timed_endpoints,33032
 brookite_eco2,wire_length_um,2.32707e+06
+brookite_eco3,bench_bytes_per_frame,8192
+brookite_eco3,bench_full_load_end_ns,877623
+brookite_eco3,bench_full_load_start_ns,502624
+brookite_eco3,bench_idle_end_ns,127625
+brookite_eco3,bench_idle_start_ns,2626
+brookite_eco3,bench_quarter_end_ns,377625
+brookite_eco3,bench_quarter_start_ns,252625
+brookite_eco3,cell_area_um2,561706
+brookite_eco3,core_area_um2,5.24474e+06
+brookite_eco3,die_area_um2,9.3025e+06
+brookite_eco3,excepted_endpoints,8614
+brookite_eco3,exceptions,21
+brookite_eco3,hold_slack_ns,0.086532
+brookite_eco3,max_delays_ns,10
+brookite_eco3,period_ns,10
+brookite_eco3,power_mw,24.0164
+brookite_eco3,setup_slack_ns,0.314822
+brookite_eco3,synth_cells,14733
+brookite_eco3,timed_endpoints,33034
+brookite_eco3,wire_length_um,2.33454e+06
